@@ -236,9 +236,11 @@ round-robin order: through requests, through responses and the tile's own
 responses. A source without a flit is skipped. When the source whose turn it
 is has a flit but lacks the credits it needs, the output waits for them and
 does not pass the turn, so neither injection nor through traffic can starve
-the other. A through flit that meets no contention leaves two cycles after it
-arrives: a flit sampled on ``cw_in_flit`` at edge *n* is presented on
-``cw_out_flit`` after edge *n* + 2.
+the other. A through flit that meets no contention goes from the input
+register to the output register in one cycle: a flit sampled on
+``cw_in_flit`` at edge *n* is presented on ``cw_out_flit`` after edge
+*n* + 1, and the next stop samples it at edge *n* + 2. Through latency is
+therefore two cycles per stop.
 
 2.4 Ejection and direction choice
 ---------------------------------
@@ -318,7 +320,11 @@ number of handles it holds, and it is read at POOL_FREE_COUNT. The tile never
 checks a handle's value, so a handle released twice is held twice.
 
 An uncontended acquire is answered on the ring six cycles after it arrives,
-and never later than eight. The tile sustains one acquire and one release a
+and never later than eight. The stages are the input register, the eject
+queue, the pool request register, the pool update (P1), the response register
+and the output register: an acquire sampled on an input port at edge *n* is
+presented on an output port after edge *n* + 5, and the neighbour samples
+the response at edge *n* + 6. The tile sustains one acquire and one release a
 cycle over a burst in which every pool starts half full and requests go to
 pools drawn at random.
 
@@ -417,7 +423,8 @@ are sticky and cleared by writing 1. Bit 3 follows the straps.
 
 The packet engine writes one 128-bit descriptor per AXI4-Stream beat. A beat
 is accepted in an ``ingress_clk`` cycle in which ``ingress_tvalid`` and
-``ingress_tready`` are both high. ``ingress_tlast`` is not used. The FIFO
+``ingress_tready`` are both high. Every beat is a whole descriptor, so the
+interface has no ``tlast``. The FIFO
 holds 64 descriptors and ``ingress_tready`` is low while it is full.
 
 .. list-table:: Descriptor fields
