@@ -1,0 +1,374 @@
+// ============================================================================
+// ring_direction.sv : one ring direction of the ring stop
+// ============================================================================
+module ring_direction
+  import bpm_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic [3:0]             stop_id,
+  input  logic [3:0]             ring_stops,
+  input  logic                   inject_enable,
+
+  input  logic                   in_valid,
+  input  logic [FLIT_BITS-1:0]   in_flit,
+  output logic [1:0]             in_credit,
+  output logic                   out_valid,
+  output logic [FLIT_BITS-1:0]   out_flit,
+  input  logic [1:0]             out_credit,
+
+  output logic                   eject_acquire_valid,
+  output logic [3:0]             eject_acquire_src,
+  output logic [3:0]             eject_acquire_tag,
+  output logic [POOL_BITS-1:0]   eject_acquire_pool,
+  input  logic                   eject_acquire_ready,
+
+  output logic                   eject_release_valid,
+  output logic [POOL_BITS-1:0]   eject_release_pool,
+  output logic [HANDLE_BITS-1:0] eject_release_handle,
+  input  logic                   eject_release_ready,
+
+  output logic                   eject_other_valid,
+  output logic [3:0]             eject_other_type,
+  output logic [3:0]             eject_other_src,
+  output logic [3:0]             eject_other_tag,
+  output logic [63:0]            eject_other_payload,
+  input  logic                   eject_other_ready,
+
+  input  logic                   inject_valid,
+  input  logic [FLIT_BITS-1:0]   inject_flit,
+  output logic                   inject_ready,
+
+  output logic [1:0]             drop_bad_dst,
+  output logic [1:0]             drop_bad_type,
+  output logic [1:0]             drop_bad_src
+);
+
+  // --------------------------------------------------------- flit actions
+  // Each flit carries a one-hot action from the input register on, so the
+  // buffer head needs no decode.
+  localparam int ACTIONS          = 7;
+  localparam int ACTION_THROUGH   = 0;
+  localparam int ACTION_DROP_DST  = 1;
+  localparam int ACTION_DROP_TYPE = 2;
+  localparam int ACTION_DROP_SRC  = 3;
+  localparam int ACTION_ACQUIRE   = 4;
+  localparam int ACTION_RELEASE   = 5;
+  localparam int ACTION_OTHER     = 6;
+
+  localparam int SOURCE_REQUEST   = 0;
+  localparam int SOURCE_RESPONSE  = 1;
+  localparam int SOURCE_OWN       = 2;
+
+  localparam int EJECT_DEPTH      = 4;
+  localparam int CREDIT_BITS      = 3;
+
+  // ------------------------------------------------------- port registers
+  logic                 input_valid;
+  logic [FLIT_BITS-1:0] input_flit;
+  logic [1:0]           credit_return;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid   <= 1'b0;
+      credit_return <= '0;
+    end else begin
+      input_valid   <= in_valid;
+      credit_return <= out_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_flit <= in_flit;
+  end
+
+  // --------------------------------------------------------- input decode
+  logic [3:0]         input_type;
+  logic [3:0]         input_dst;
+  logic [3:0]         input_src;
+  logic               dst_outside;
+  logic               dst_local;
+  logic               type_unknown;
+  logic               src_invalid;
+  logic               accepted;
+  logic [ACTIONS-1:0] input_action;
+
+  assign input_type   = input_flit[FLIT_TYPE_HI:FLIT_TYPE_LO];
+  assign input_dst    = input_flit[FLIT_DST_HI:FLIT_DST_LO];
+  assign input_src    = input_flit[FLIT_SRC_HI:FLIT_SRC_LO];
+
+  assign dst_outside  = input_dst >= ring_stops;
+  assign dst_local    = input_dst == stop_id;
+  assign type_unknown = input_type > TYPE_CONFIG_READ;
+  assign src_invalid  = (input_src >= ring_stops) | (input_src == stop_id);
+  assign accepted     = ~dst_outside & dst_local & ~type_unknown & ~src_invalid;
+
+  assign input_action[ACTION_THROUGH]   = ~dst_outside & ~dst_local;
+  assign input_action[ACTION_DROP_DST]  = dst_outside;
+  assign input_action[ACTION_DROP_TYPE] = ~dst_outside & dst_local & type_unknown;
+  assign input_action[ACTION_DROP_SRC]  = ~dst_outside & dst_local & ~type_unknown & src_invalid;
+  assign input_action[ACTION_ACQUIRE]   = accepted & (input_type == TYPE_ACQUIRE);
+  assign input_action[ACTION_RELEASE]   = accepted & (input_type == TYPE_RELEASE);
+  assign input_action[ACTION_OTHER]     = accepted & (input_type >= TYPE_DEQUEUE);
+
+  // -------------------------------------------------------- class buffers
+  // The input register is not a buffer slot. A flit meets an empty buffer
+  // and leaves at once, or it is written into the buffer behind the others.
+  logic [1:0]                    head_valid;
+  logic [1:0][FLIT_BITS-1:0]     head_flit;
+  logic [1:0][ACTIONS-1:0]       head_action;
+  logic [1:0]                    head_leave;
+  logic [1:0]                    head_sent;
+  logic [2:0]                    eject_room;
+
+  for (genvar c = 0; c < 2; c++) begin : gen_class
+    logic                         arrival;
+    logic                         buffer_empty;
+    logic                         buffer_push;
+    logic                         buffer_pop;
+    logic [ACTIONS+FLIT_BITS-1:0] buffer_head;
+    logic                         head_drop;
+    logic                         head_eject;
+
+    assign arrival = input_valid & (input_type[3] == 1'(c));
+
+    register_fifo #(
+      .WIDTH (ACTIONS + FLIT_BITS),
+      .DEPTH (RING_SLOTS)
+    ) u_buffer (
+      .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .push      (buffer_push),
+      .push_data ({input_action, input_flit}),
+      .pop       (buffer_pop),
+      .empty     (buffer_empty),
+      .full      (),
+      .head_data (buffer_head)
+    );
+
+    assign head_valid[c]  = arrival | ~buffer_empty;
+    assign head_flit[c]   = buffer_empty ? input_flit : buffer_head[FLIT_BITS-1:0];
+    assign head_action[c] = buffer_empty ? input_action : buffer_head[FLIT_BITS +: ACTIONS];
+
+    assign head_drop  = head_action[c][ACTION_DROP_DST] | head_action[c][ACTION_DROP_TYPE]
+                      | head_action[c][ACTION_DROP_SRC];
+    assign head_eject = (head_action[c][ACTION_OTHER:ACTION_ACQUIRE] & eject_room) != '0;
+
+    assign head_leave[c] = head_valid[c] & (head_drop | head_eject
+                                         | (head_action[c][ACTION_THROUGH] & head_sent[c]));
+
+    assign buffer_push = arrival & ~(buffer_empty & head_leave[c]);
+    assign buffer_pop  = ~buffer_empty & head_leave[c];
+  end
+
+  // --------------------------------------------------------- eject queues
+  logic acquire_empty;
+  logic acquire_full;
+  logic release_empty;
+  logic release_full;
+  logic other_empty;
+  logic other_full;
+  logic acquire_push;
+  logic release_push;
+  logic other_push;
+
+  // A full queue takes a flit in the cycle that its head leaves. Without
+  // this a request head waits one more cycle each time the queue fills.
+  assign eject_room[0] = ~acquire_full | eject_acquire_ready;
+  assign eject_room[1] = ~release_full | eject_release_ready;
+  assign eject_room[2] = ~other_full | eject_other_ready;
+
+  assign acquire_push  = head_valid[0] & head_action[0][ACTION_ACQUIRE] & eject_room[0];
+  assign release_push  = head_valid[0] & head_action[0][ACTION_RELEASE] & eject_room[1];
+  assign other_push    = head_valid[0] & head_action[0][ACTION_OTHER] & eject_room[2];
+
+  register_fifo #(
+    .WIDTH (4 + 4 + POOL_BITS),
+    .DEPTH (EJECT_DEPTH)
+  ) u_acquire_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .push      (acquire_push),
+    .push_data ({head_flit[0][FLIT_SRC_HI:FLIT_SRC_LO], head_flit[0][FLIT_TAG_HI:FLIT_TAG_LO],
+                 head_flit[0][POOL_BITS-1:0]}),
+    .pop       (eject_acquire_valid & eject_acquire_ready),
+    .empty     (acquire_empty),
+    .full      (acquire_full),
+    .head_data ({eject_acquire_src, eject_acquire_tag, eject_acquire_pool})
+  );
+
+  register_fifo #(
+    .WIDTH (POOL_BITS + HANDLE_BITS),
+    .DEPTH (EJECT_DEPTH)
+  ) u_release_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .push      (release_push),
+    .push_data ({head_flit[0][POOL_BITS-1:0], head_flit[0][63:32]}),
+    .pop       (eject_release_valid & eject_release_ready),
+    .empty     (release_empty),
+    .full      (release_full),
+    .head_data ({eject_release_pool, eject_release_handle})
+  );
+
+  register_fifo #(
+    .WIDTH (4 + 4 + 4 + 64),
+    .DEPTH (EJECT_DEPTH)
+  ) u_other_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .push      (other_push),
+    .push_data ({head_flit[0][FLIT_TYPE_HI:FLIT_TYPE_LO], head_flit[0][FLIT_SRC_HI:FLIT_SRC_LO],
+                 head_flit[0][FLIT_TAG_HI:FLIT_TAG_LO], head_flit[0][63:0]}),
+    .pop       (eject_other_valid & eject_other_ready),
+    .empty     (other_empty),
+    .full      (other_full),
+    .head_data ({eject_other_type, eject_other_src, eject_other_tag, eject_other_payload})
+  );
+
+  assign eject_acquire_valid = ~acquire_empty;
+  assign eject_release_valid = ~release_empty;
+  assign eject_other_valid   = ~other_empty;
+
+  // -------------------------------------------------------- credit return
+  // After reset each class grants its five slots one a cycle. A flit that
+  // leaves during those cycles takes that cycle's pulse, and the grant moves
+  // one cycle later, so the pulses stay one a cycle and none is lost.
+  logic [1:0][2:0] grants_left;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grants_left <= {2{3'(RING_SLOTS)}};
+      in_credit   <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        in_credit[c] <= head_leave[c] | (grants_left[c] != '0);
+        if (!head_leave[c] && grants_left[c] != '0) begin
+          grants_left[c] <= grants_left[c] - 3'd1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------- drop pulses
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_bad_dst  <= '0;
+      drop_bad_type <= '0;
+      drop_bad_src  <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        drop_bad_dst[c]  <= head_valid[c] & head_action[c][ACTION_DROP_DST];
+        drop_bad_type[c] <= head_valid[c] & head_action[c][ACTION_DROP_TYPE];
+        drop_bad_src[c]  <= head_valid[c] & head_action[c][ACTION_DROP_SRC];
+      end
+    end
+  end
+
+  // ------------------------------------------------------- output credits
+  // The credit register is counted in the cycle after it is sampled and
+  // also offered to the arbiter at once. This keeps the credit loop at four
+  // cycles, which five slots need for injection at full rate.
+  logic [1:0][CREDIT_BITS-1:0] credit_count;
+  logic [1:0][CREDIT_BITS-1:0] credit_next;
+  logic [1:0]                  credit_one;
+  logic                        credit_two;
+  logic [1:0]                  credit_used;
+  logic [2:0]                  grant;
+
+  assign credit_used[0] = grant[SOURCE_REQUEST];
+  assign credit_used[1] = grant[SOURCE_RESPONSE] | grant[SOURCE_OWN];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      credit_next[c] = credit_count[c] + CREDIT_BITS'(credit_return[c]) - CREDIT_BITS'(credit_used[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_count <= '0;
+      credit_one   <= '0;
+      credit_two   <= 1'b0;
+    end else begin
+      credit_count <= credit_next;
+      credit_two   <= credit_next[1] >= CREDIT_BITS'(2);
+      for (int c = 0; c < 2; c++) begin
+        credit_one[c] <= credit_next[c] != '0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------- output arbiter
+  // Round robin over three sources. The first source from the turn that
+  // holds a flit either sends or, short of credits, keeps the turn and the
+  // output waits. Own flits need two credits (bubble rule).
+  logic [2:0] source_valid;
+  logic [2:0] source_credit;
+  logic [2:0] pick;
+  logic [2:0] turn;
+
+  assign source_valid[SOURCE_REQUEST]   = head_valid[0] & head_action[0][ACTION_THROUGH];
+  assign source_valid[SOURCE_RESPONSE]  = head_valid[1] & head_action[1][ACTION_THROUGH];
+  assign source_valid[SOURCE_OWN]       = inject_valid & inject_enable;
+
+  assign source_credit[SOURCE_REQUEST]  = credit_one[0] | credit_return[0];
+  assign source_credit[SOURCE_RESPONSE] = credit_one[1] | credit_return[1];
+  assign source_credit[SOURCE_OWN]      = credit_two | (credit_one[1] & credit_return[1]);
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      pick[s] = source_valid[s] & (turn[s]
+                                 | (turn[(s + 2) % 3] & ~source_valid[(s + 2) % 3])
+                                 | (turn[(s + 1) % 3] & ~source_valid[(s + 1) % 3]
+                                                      & ~source_valid[(s + 2) % 3]));
+    end
+  end
+
+  assign grant        = pick & source_credit;
+  assign head_sent    = grant[SOURCE_RESPONSE:SOURCE_REQUEST];
+  assign inject_ready = grant[SOURCE_OWN];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn <= 3'b001;
+    end else if (grant != '0) begin
+      turn <= {grant[1:0], grant[2]};
+    end else if (pick != '0) begin
+      turn <= pick;
+    end
+  end
+
+  // ------------------------------------------------------ output register
+  logic                 output_clk;
+  logic [FLIT_BITS-1:0] output_next;
+
+  assign output_next = ({FLIT_BITS{grant[SOURCE_REQUEST]}}  & head_flit[0])
+                     | ({FLIT_BITS{grant[SOURCE_RESPONSE]}} & head_flit[1])
+                     | ({FLIT_BITS{grant[SOURCE_OWN]}}      & inject_flit);
+
+  bpm_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (grant != '0),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    out_flit <= output_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= grant != '0;
+    end
+  end
+
+endmodule
