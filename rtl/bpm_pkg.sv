@@ -4,7 +4,7 @@
 package bpm_pkg;
 
   // ------------------------------------------------------------------ sizes
-  localparam int CACHED_HANDLES = 8;
+  localparam int CACHED_HANDLES = 6;
   localparam int POOLS          = 32;
   localparam int POOL_BITS      = 5;
   localparam int POOL_CAPACITY  = 64;
