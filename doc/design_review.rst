@@ -30,8 +30,8 @@ test or run that covers it.
      - The repository carries its own model of each of the four macros,
        with the pin names of the LEF views, in which a write replaces the
        word.
-     - Memories run (a word of each macro rewritten and read back).
-       Workload run (portal queues wrap after 64 descriptors).
+     - ``memories`` run (a word of each macro rewritten and read back).
+       ``workload`` run (portal queue wraps after 64 descriptors).
      - Planned
    * - R2
      - High
@@ -43,7 +43,7 @@ test or run that covers it.
      - Separate acquire, release and other eject queues in each direction,
        four deep. The workload run draws the direction of each cycle's
        acquire at random.
-     - Workload run (both burst rates at least 1.0). Request mix run,
+     - ``workload`` run (both burst rates at least 1.0). ``mix`` run,
        checked against the prediction of the specification, section 12.3.
        Rate model ``scripts/request_mix_model.py``.
      - Rate model run (seed 1, 200,000 cycles): 0.751 and 0.749 with one
@@ -56,9 +56,9 @@ test or run that covers it.
      - Bubble rule at every stop (inject on two credits, forward on one).
        Five slots per class, so that injection still reaches one flit a
        cycle over the four-cycle credit loop.
-     - ``murphi/ring_link.m`` (three stops, two slots per class). Through
-       saturation run (one direction full of through traffic while the tile
-       injects).
+     - ``murphi/ring_link.m`` (three stops, two slots per class).
+       ``saturate`` run (one direction full of through traffic while the
+       tile injects).
      - Planned
    * - R4
      - High
@@ -70,8 +70,8 @@ test or run that covers it.
        stop grants its credits, one a cycle, only after its own
        synchronized reset has ended.
      - ``murphi/ring_link.m`` with stops leaving reset in different cycles.
-       Ring reset run (a flit offered in the first cycle after
-       ``core_rst_n`` rises).
+       ``reset_credit`` run (a request offered during reset leaves on the
+       first credit).
      - Planned
    * - R5
      - High
@@ -84,7 +84,7 @@ test or run that covers it.
      - Either reset resets the whole FIFO by asserting the reset
        synchronizers of both sides together. Each side leaves reset in its
        own clock, and ``ingress_tready`` stays low until both have.
-     - Core reset and ingress reset runs, each reset alone in mid-traffic
+     - ``core_reset`` and ``ingress_reset`` runs, each reset alone in mid-traffic
        at pointers 37 and 100 and at the wraps from 63 to 64 and from 127
        to 0, with an access in the first cycle after the reset ends.
      - Planned
@@ -96,7 +96,7 @@ test or run that covers it.
        depletion vector becomes unknown.
      - 256 valid bits in flops, cleared by the core reset. The SRAM holds
        only the pool and the core.
-     - Front end run (an unwritten flow index right after reset).
+     - ``memories`` run (an unwritten flow index right after reset).
        Four-state reset simulation (no unknown control output after reset).
      - Planned
    * - R7
@@ -109,7 +109,7 @@ test or run that covers it.
        ``src`` out of range or equal to the tile's own stop number, are
        dropped, counted and flagged. ``strap_ring_stops`` below 2 is a strap
        error that stops injection.
-     - Misaddressed run (bad ``src``, bad ``dst`` and bad strap values).
+     - ``misaddressed`` run (bad ``src``, bad ``dst`` and bad strap values).
      - Planned
    * - R8
      - Medium

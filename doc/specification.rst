@@ -8,7 +8,7 @@ bpm_tile specification
 bpm_tile is the buffer-pool manager and descriptor-enqueue tile of one
 eight-core cluster. The processor carries two of them, one on each cluster
 ring. The tile is one flat block in the ASAP7 PDK with two clock domains,
-about 50,000 standard cells and nine SRAM macros, and its core clock runs at
+about 73,000 standard cells and nine SRAM macros, and its core clock runs at
 860.16 MHz. It is called ``bpm_tile`` at every level of the flow and of
 sign-off.
 
@@ -36,12 +36,13 @@ the floorplan in which the unit is placed (section 10).
      - Function
      - Band
    * - ring_stop
-     - Both ring directions: input registers, input buffers per message
+     - Both ring directions, with input registers, input buffers per message
        class, eject decode, eject queues, output arbitration and credits
      - West and east edge strips
    * - request_dispatch
-     - Routes ejected requests to the pool manager, the portal queues and
-       the configuration registers
+     - Arbitrates the ejected requests and the acquires of the front end
+       into the request registers of the pool manager, the portal queues
+       and the configuration registers, and reserves their responses
      - Centre
    * - response_queue
      - Builds response flits, picks the shorter direction and queues the
@@ -72,9 +73,9 @@ the floorplan in which the unit is placed (section 10).
 
 The design has one sizing parameter, ``CACHED_HANDLES`` in ``bpm_pkg``,
 which is the number of handles per pool held in flops. Its range is 4 to 12.
-It is set at the first synthesis to bring the tile nearest 50,000 standard
-cells (section 11), and the burst that the tile sustains at full rate
-depends on it (section 12.6).
+It is set to 6, the smallest value at which the tile sustains one acquire
+and one release a cycle (section 12.6), and it sets most of the size of the
+tile (section 11).
 
 2. Ring link
 ============
@@ -101,51 +102,225 @@ never sent to a stop that is still in reset, and the stops of one ring may
 leave reset in different cycles. The ring is reset as a whole by
 ``core_rst_n``.
 
+The credit pulses of each class leave the tile from a register. The five
+grants start in the first cycle after the synchronized reset ends, so the
+first pulse leaves at the third core edge after ``core_rst_n`` rises, two
+edges in the reset synchronizer and one in the credit register. A flit that
+leaves the input buffer during the grant cycles takes the pulse of its
+cycle, and the grants still due move one cycle later. No pulse is lost, and
+the pulses stay one a cycle.
+
 A stop forwards a through flit when it holds one credit of the class and
 injects a flit of its own only when it holds two. This bubble rule keeps
 one slot of each class free for through traffic. Without it, a stop could
 inject into the last free slot of a class at a moment when no flit of that
 class is at its destination, and the class would stop for good. Every stop
-of the ring must keep the rule, and the integration notes list it among the
-duties of the ring neighbours.
+of the ring must keep the rule, and the bpm_tile integration document,
+section 2, lists it among the duties of the ring neighbours.
 
-2.3 Input and ejection
-----------------------
+The output credit counters are three bits wide. They reset to zero and
+count the sampled pulses less the flits sent. The credit register of the
+current cycle is offered to the output arbiter at once, in the cycle before
+it reaches the counter, which keeps the credit loop at four cycles
+(section 12.1). Each source may send under the condition given in the table
+below.
 
-Each flit is captured by a plain input register behind one port buffer and
-is written into the input buffer of its class in the next cycle. At the head
-of the request buffer, a request addressed to the tile moves into one of the
-three eject queues of its direction: acquire, release and other (dequeue and
-configuration). Each queue is four deep (section 12.2). A head request waits
-while its own queue is full. Because the queues are separated by type, an
+.. list-table:: Credit needed per source
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Source
+     - Class
+     - Condition to send
+   * - Through requests
+     - Request
+     - Count at least 1, or a pulse in the credit register
+   * - Through responses
+     - Response
+     - Count at least 1, or a pulse in the credit register
+   * - Own responses
+     - Response
+     - Count at least 2, or count 1 and a pulse in the credit register
+
+2.3 Structure
+-------------
+
+The ring stop ``ring_stop`` holds one ``ring_direction`` instance for each
+direction, both of the same structure. The clockwise instance takes
+``cw_in_*`` on the west edge and drives ``cw_out_*`` on the east edge, and
+the counterclockwise instance is its mirror image. The storage of one
+direction is listed in the table below.
+
+.. list-table:: Storage per direction
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Element
+     - Entries
+     - Bits
+     - Content
+   * - Input register
+     - 1
+     - 145
+     - Valid and flit, loaded every cycle straight from the port
+   * - Request buffer
+     - 5
+     - 151
+     - Flit and its one-hot action
+   * - Response buffer
+     - 5
+     - 151
+     - Flit and its one-hot action
+   * - Acquire eject queue
+     - 4
+     - 13
+     - src, tag and pool
+   * - Release eject queue
+     - 4
+     - 37
+     - Pool and handle
+   * - Other eject queue
+     - 4
+     - 76
+     - Type, src, tag and payload bits 63:0
+   * - Output register
+     - 1
+     - 145
+     - Valid and flit, driving the port
+
+Every buffer and queue entry has its own clock gate, which is enabled only by
+a write to that entry. The output flit register is gated by the grant of the
+output arbiter.
+
+2.4 Input decode and ejection
+-----------------------------
+
+The flit in the input register is decoded against the registered straps into
+one of seven actions. A flit addressed to another stop goes through, a flit
+that fails one of the checks of the bpm_tile interface, section 2.5, is
+dropped, and a request addressed to the tile is ejected to the acquire,
+release or other queue according to its type. The checks are made in the
+order of the interface, so each dropped flit has one cause. The action is
+stored with the flit, so the head of a buffer needs no decode.
+
+The input register is not a slot of the input buffer. A flit whose class
+buffer is empty is handled straight from the input register, and it is
+written into the buffer only when it cannot leave in that cycle. Flits of one
+class therefore leave in arrival order. A dropped flit leaves in the cycle
+in which it reaches the head. Each drop sets bit 2 *d* + *c* of its drop
+pulse (bad ``dst``, bad type or bad ``src``) for one cycle, where *d* is 0
+for the clockwise direction and *c* is 0 for the request class. The pulses
+are registered and counted by the configuration registers (section 4.5).
+While the straps are in error every flit addressed to the stop fails the
+``dst`` or the ``src`` check, so nothing is ejected, and the tile injects
+nothing of its own.
+
+A request for the tile moves into the eject queue of its type, and each queue
+is four deep (section 12.2). The request waits at the head of the request
+buffer while its queue is full. A full queue takes a new entry in the cycle
+in which the dispatch takes its head, so a queue that is drained every cycle
+never stalls the buffer. Because the queues are separated by type, an
 acquire held up by the pool pipeline never blocks a release behind it.
 
-Flits that fail the address and type checks are dropped at the head of the
-buffer, counted and flagged (bpm_tile interface, section 2.5). A flit
-addressed to a stop that does not exist would otherwise circulate for ever
-and hold a credit.
-
-2.4 Output arbitration
+2.5 Output arbitration
 ----------------------
 
 Each output register takes one flit a cycle from three sources in
-round-robin order: through requests, through responses and the tile's own
-responses. When the source whose turn it is lacks the credits it needs, the
-output waits for them instead of passing the turn, so that injection and
-through traffic cannot starve each other. Responses go the shorter way round
-to the requester, and a tie goes clockwise (bpm_tile interface, sections 2.3
-and 2.4).
+round-robin order, which are the through requests, the through responses and
+the tile's own responses (bpm_tile interface, section 2.3). The arbiter keeps
+a one-hot turn and picks the first source from the turn that holds a flit.
+When that source has the credits of section 2.2 it sends, and the turn moves
+to the source after it. When it lacks them, the output stays idle and the
+turn moves to that source, so a waiting source keeps its turn until it sends.
+Injection and through traffic therefore cannot starve each other.
 
-2.5 Through path
+2.6 Through path
 ----------------
 
-A through flit that meets no contention passes three registers: the input
-register at edge *n*, the input buffer at edge *n* + 1 and the output
-register at edge *n* + 2. This gives the two cycles per stop of the
-bpm_tile interface, section 2.3. The step from the input buffer in one edge
-strip to the output register in the other crosses the whole block in one
-core cycle, which makes it the longest wire path of the design
-(section 9).
+A through flit that meets no contention is sampled by the input register at
+edge *n*, passes its class buffer while the buffer is empty, and is loaded
+into the output register at edge *n* + 1. The next stop samples it at edge
+*n* + 2. This gives the two cycles per stop, including the wire to the next
+stop, of the bpm_tile interface, section 2.3. A flit that finds flits of its
+class waiting, or that loses the output, is written into the buffer and
+leaves from its head.
+
+The path from the input register through the decode, the output arbiter and
+the flit select to the output register is the longest logic path of the ring
+stop. A mapping to generic two-input gates gives 23 levels from the ``dst``
+field of the input register to the output credit flags, and the grant fans
+out to the 144 bits of the flit select. The input register stands in the edge
+strip where the flit enters and the output register in the opposite strip,
+so the same path crosses the whole block in one core cycle. It is the
+longest wire path of the design (section 9).
+
+2.7 Request dispatch
+--------------------
+
+``request_dispatch`` loads three request registers, each from a round-robin
+arbiter. A register is loaded when it is empty or when its request is taken
+in the same cycle, and it holds its request otherwise. The sources of each
+register are given in the table below.
+
+.. list-table:: Dispatch arbiters
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Register
+     - Sources
+     - Outputs
+   * - Pool acquire
+     - Clockwise acquire queue, counterclockwise acquire queue, enqueue
+       engine
+     - ``pool_acquire_*``
+   * - Pool release
+     - Clockwise release queue, counterclockwise release queue
+     - ``pool_release_*``
+   * - Other request
+     - Clockwise other queue, counterclockwise other queue
+     - ``dequeue_*`` or ``config_*``, by type
+
+When neither release queue holds a request, the release turn returns to the
+clockwise queue, so releases that arrive together after an idle period are
+applied in clockwise order first.
+
+Dequeues and configuration requests share one register, so at most one of
+them is sent in a cycle, and at most one response of the other kind reaches
+the response queue in a cycle. A dequeue is held while the configuration
+registers are busy. A flow entry access is answered five cycles after it is
+taken and a dequeue two cycles after, so without this hold a dequeue could
+overtake an earlier configuration request of the same direction.
+
+Before a request that is answered on the ring is loaded, one entry is
+reserved in the response queue of the direction and kind of its answer. A
+request whose response queue has no free entry is not offered to its
+arbiter, so it does not hold up the other sources. The reservation counters
+start at the depths of the response queues (section 12.7), and each pop of a
+response queue returns one entry. Acquires of the enqueue engine take no
+reservation, because their answers go back to the engine.
+
+The direction of each answer is read from a 16-entry table, which is decoded
+every cycle from the registered straps. With the clockwise distance
+*d* = (``src`` - stop number) mod *N*, the answer goes clockwise when 2 *d*
+is at most *N* and counterclockwise otherwise, so a tie goes clockwise
+(bpm_tile interface, section 2.4). The direction is carried with the
+requester's ``src`` and ``tag`` in ``request_context_t``.
+
+2.8 Response queue
+------------------
+
+``response_queue`` keeps an acquire queue of six entries and an other queue
+of four entries for each direction (section 12.7). An acquire entry holds
+``src``, ``tag``, success, pool and handle in 46 bits. An other entry holds
+the low two bits of the type, ``src``, ``tag`` and the finished payload in
+138 bits. The flit is built at the head of the queue, with ``dst`` equal to
+the stored ``src`` and ``src`` equal to the stop number. Payload bits that
+the bpm_tile interface, section 2.1, does not name are zero.
+
+Each direction offers one head to its output arbiter as the tile's own flit.
+When both queues of a direction hold a response, the two kinds take turns.
+The head is driven from the queue registers without a further stage, so the
+output register of the ring stop is loaded one edge after the queue.
 
 3. Pool manager
 ===============
@@ -154,93 +329,348 @@ core cycle, which makes it the longest wire path of the design
 -----------
 
 Each of the 32 pools is a stack of 32-bit handles with a capacity of 64, so
-the tile manages 2,048 buffers. The top ``CACHED_HANDLES`` handles of every
-pool are held in flops as a shift stack, which keeps the top of the stack in
-entry 0. The rest of the stack is in SRAM. Pool *p* uses bank *p* / 8
-(``u_pool_ram0`` to ``u_pool_ram3``) and words 32 (*p* mod 8) to
-32 (*p* mod 8) + 31 of it, with two handles in each 64-bit word. Every pool
-also has a free count (0 to 64), an SRAM count, a low and a high depletion
-threshold and a depleted flag. After a core reset every pool is empty, and
-software fills the pools with RELEASE requests.
+the tile manages 2,048 buffers. ``pool_manager`` holds one ``pool_cache`` row
+for each pool, one ``pool_bank_scheduler`` for each pool SRAM, and the four
+pool SRAMs. The top ``CACHED_HANDLES`` handles of every pool are held in flops
+as a shift stack, which keeps the top of the stack in entry 0. The rest of
+the stack is in SRAM. Pool *p* uses bank *p* / 8 (``u_pool_ram0`` to
+``u_pool_ram3``) and words 32 (*p* mod 8) to 32 (*p* mod 8) + 31 of it,
+with two handles in each 64-bit word. Word *k* of a pool holds stack
+positions 2 *k* in bits 31:0 and 2 *k* + 1 in bits 63:32, counted from the
+bottom of the stack. After a core reset every pool is empty, and software
+fills the pools with RELEASE requests.
+
+The registers of one row are listed in the table below, in which C stands for
+``CACHED_HANDLES``.
+
+.. list-table:: Registers of one pool
+   :header-rows: 1
+   :widths: 18 12 10 60
+
+   * - Register
+     - Width
+     - Reset
+     - Contents
+   * - Entry 0 to C - 1
+     - 32 each
+     - None
+     - Cached handles, top of the stack in entry 0
+   * - cached
+     - 3 or 4
+     - 0
+     - Handles in the cache (0 to C)
+   * - words
+     - 6
+     - 0
+     - SRAM words of the pool that hold handles (0 to 32)
+   * - landing
+     - 1
+     - 0
+     - A fill of the pool lands at the next edge
+   * - depletion[p]
+     - 1
+     - 1
+     - Depleted flag
+
+The free count of a pool is cached + 2 (words + landing). It is read at
+POOL_FREE_COUNT and feeds the depleted flag (section 3.4). Every cache entry
+has its own clock gate, which opens only for a push, a pop or a fill landing
+in that entry, so the entry needs no hold path in its next-state select.
 
 3.2 Request pipeline
 --------------------
 
-The pipeline accepts one acquire and one release every cycle. A round-robin
-arbiter chooses the acquire from the two acquire eject queues and the
-enqueue engine, and a second arbiter chooses the release from the two
-release eject queues. The chosen requests are held in the pool request
-register. In the next stage (P1) the state of the pool is read, updated and
-written back in one cycle, so consecutive requests to one pool need no
-bypass. An acquire and a release to one pool in the same cycle are applied
-as a push followed by a pop, and the acquire receives the released handle.
+The pipeline accepts one acquire and one release every cycle from the pool
+request registers of the dispatch (section 2.7). Their pool numbers are
+decoded once into one-hot selects that drive every row. In the next stage
+(P1) the state of the pool is read, updated and written back in one cycle,
+and the response register of the pool manager is loaded at the same edge. A
+request accepted in cycle *c* therefore updates its pool at the edge that
+ends cycle *c*, and its response is valid in cycle *c* + 1. Consecutive
+requests to one pool need no bypass.
 
-An acquire to a pool without handles is answered with failure. An acquire to
-a pool whose cache is empty while its SRAM still holds handles waits until a
-fill of that pool lands. A release to a full pool is
-dropped and counted. The outcomes seen at the ports are given in the bpm_tile
-interface, sections 3.1 and 5.
+Each row derives the status signals below from its own registers. The ready
+outputs are the status bits of the requested pool through a 32-way one-hot
+select, with no arithmetic in the path.
+
+.. list-table:: Pool status
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Signal
+     - Condition
+     - Effect
+   * - stalled
+     - cached = 0 and (words > 0 or landing)
+     - Acquires to the pool wait
+   * - blocked
+     - cached + 2 landing >= C
+     - Releases to the pool wait
+   * - empty
+     - Free count = 0
+     - Acquire answered with success 0 and handle 0
+   * - full
+     - Free count = 64
+     - Release dropped and counted
+   * - fill due
+     - cached + 2 landing <= fill mark and words > 0
+     - Fill request to the bank scheduler
+   * - spill due
+     - cached >= spill mark
+     - Spill request to the bank scheduler
+
+An acquire and a release to one pool in the same cycle leave the cache as it
+is, and the acquire receives the released handle. A release to a full pool is
+dropped before the acquire is served, so an acquire to that pool in the same
+cycle takes the top of the stack. The outcomes seen at the ports are given in
+the bpm_tile interface, sections 3.1 and 5.
 
 3.3 Fill and spill
 ------------------
 
 Each bank has a scheduler that starts at most one SRAM access a cycle. It
-reads one word (two handles) into the bottom of the cache of a pool whose
-cache has fallen to the fill mark, and it writes the bottom two handles to
-SRAM when the cache has risen to the spill mark. The scheduler counts the
-fills and spills in flight, so that no decision is taken on a count that a
-landing access will change.
+chooses among the pools of its bank that need a fill or a spill in
+round-robin order, starting after the pool it served last, and drives the
+SRAM pins in the cycle of the choice. A spill writes the two bottom cache
+entries to SRAM at that edge, and the cache count drops at the same edge, so
+a spill is never in flight. A fill reads the top SRAM word of the pool at
+that edge. The word arrives in the next cycle and lands below the cached
+handles at the following edge. A fill is therefore in flight for one cycle,
+which the landing bit of the row records, so that no decision is taken on a
+count that a landing fill will change.
 
-.. Section filled from the unit design notes: fill and spill marks for each
-   CACHED_HANDLES, fill latency, scheduler priority between pools, and the
-   burst that CACHED_HANDLES guarantees when all requests go to the pools of
-   one bank.
+The fill mark is C / 2 - 1 and the spill mark C / 2 + 2, in integer
+division. The marks obey the three rules below.
+
+* The fill mark is at most C - 3. A fill started at the fill mark then still
+  fits the cache with a release in its start cycle and another in its landing
+  cycle, because ``blocked`` reserves the room of a fill in flight.
+* The spill mark is at least three above the fill mark. A fill leaves an idle
+  cache at most two above the fill mark and a spill leaves it at least two
+  below the spill mark, so an idle pool never alternates between fills and
+  spills.
+* The spill mark is at least 3, so the two entries that a spill takes are
+  never the entry that an acquire takes in the same cycle.
+
+While a fill is in flight the cache holds at most fill mark + 1 handles, so a
+spill of the same pool cannot be due, and the order of the stack across cache
+and SRAM is kept without an interlock. A fill lands in entries fill mark + 2
+and fill mark + 3 at the deepest, and the entries below them have no fill
+input.
+
+The marks for the values of C in the range are given in the table below. The
+last two columns give the wait for the SRAM port that a pool receiving a
+request every cycle tolerates without a stall, which is fill mark - 2 for
+acquires and C - spill mark - 1 for releases.
+
+.. list-table:: Fill and spill marks
+   :header-rows: 1
+   :widths: 10 15 15 30 30
+
+   * - C
+     - Fill mark
+     - Spill mark
+     - Acquire wait tolerated
+     - Release wait tolerated
+   * - 4
+     - 1
+     - 4
+     - None, one stall in three cycles
+     - None, one stall in three cycles
+   * - 6
+     - 2
+     - 5
+     - 0 cycles
+     - 0 cycles
+   * - 8
+     - 3
+     - 6
+     - 1 cycle
+     - 1 cycle
+   * - 12
+     - 5
+     - 8
+     - 3 cycles
+     - 3 cycles
+
+The burst that these marks guarantee when all requests go to one bank is
+given in section 12.6.
 
 3.4 Depletion
 -------------
 
-The depleted flag of all 32 pools is recomputed every cycle from the free
-counts and thresholds, with the hysteresis of the bpm_tile interface,
-section 3.2, and is registered before the ``depletion`` port.
-
-.. Section filled from the unit design notes: pool manager micro-architecture.
+The depleted flag of each pool is a register, recomputed every cycle from the
+free count and the thresholds with the hysteresis of the bpm_tile interface,
+section 3.2. It is set at or below the low threshold and cleared at or above
+the high threshold, and setting wins when the thresholds overlap. The flags
+drive the ``depletion`` port directly, so the port follows a change of free
+count one cycle later.
 
 4. Front end and portal queues
 ==============================
 
+Descriptors pass through four units, each joined to the next by a valid and
+ready handshake. The ingress FIFO carries them from ``ingress_clk`` to
+``core_clk``, the flow classifier looks up their flow entry, the enqueue
+engine acquires a handle and writes it into bits 127:96, and the portal
+queues hold them until a core dequeues them. Every descriptor keeps its
+arrival order from the AXI4-Stream port to its portal queue.
+
 4.1 Ingress FIFO
 ----------------
 
-The AXI4-Stream input takes one 128-bit descriptor per beat into an input
-register in the ingress domain. The register writes the FIFO, whose 64
-entries are held in two 64x64 register files, bits 63:0 in
-``u_ingress_fifo_lo`` and bits 127:64 in ``u_ingress_fifo_hi``. The write
-port runs on ``ingress_clk`` and the read port on ``core_clk``. The write
-and read pointers cross between the domains in Gray code through two-flop
-synchronizers. ``ingress_tready`` is driven from a flop and is low while the
-FIFO is full or any part of it is in reset.
+The FIFO holds 64 descriptors in two 64x64 register files, bits 63:0 in
+``u_ingress_fifo_lo`` and bits 127:64 in ``u_ingress_fifo_hi``. Both halves
+are written at the same ``ingress_clk`` edge and address, so a word is never
+seen half written. The write port runs on ``ingress_clk`` and the read port
+on ``core_clk``.
 
-4.2 Classification and enqueue
-------------------------------
+The AXI4-Stream input is captured with no logic in front of the input
+register. ``ingress_tvalid`` and ``ingress_tdata`` are registered every
+cycle, together with the ``ingress_tready`` value shown in that cycle, and
+the registered valid and ready decide the write one cycle later. The 128-bit
+data register is behind a clock gate that ``ingress_tready`` enables.
 
-Descriptor bits 7:0 address the flow table ``u_flow_table``, whose entry
-gives the pool and the destination core. The 256 valid bits are held in
-flops and cleared by the core reset, because the SRAM contents are unknown
-after power-up. The enqueue engine requests a handle through the acquire
-arbiter of the pool manager, writes the handle into descriptor bits 127:96
-and appends the descriptor to the portal queue of its core. Descriptors are
-handled in arrival order. A table miss or a failed acquire drops the
-descriptor and counts it.
+``ingress_tready`` is driven from a register. It is set only while both sides
+of the FIFO are out of reset and the FIFO can take one more word after those
+already counted. The count is the write pointer less the synchronized read
+pointer, plus the word in the input register, plus one for a beat that may be
+accepted at the next edge. ``ingress_tready`` is set while this sum is 63 or
+less, which admits exactly 64 words while the read side is stalled.
 
-4.3 Portal queues
+The read side uses the registered read port of the register files as its
+output stage. A word that is presented but not taken is read again at the
+same address in the next cycle, so the output valid comes from a register
+and never depends on the ready of the flow classifier. An entry stays
+allocated until it is popped, and the read pointer passed to the write side
+counts only popped entries. One word can be popped every core cycle.
+
+The pointers are seven bits wide, six address bits and a wrap bit, and cross
+between the domains in Gray code through one two-flop synchronizer per bit.
+The crossings are listed in the table below.
+
+.. list-table:: Ingress FIFO crossings
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - Source (clock)
+     - Destination (clock)
+     - Scheme
+   * - ``write_gray[6:0]`` (ingress)
+     - ``g_write_gray_sync[i].u_sync`` (core)
+     - Synchronizer per bit, Gray coded
+   * - ``read_gray[6:0]`` (core)
+     - ``g_read_gray_sync[i].u_sync`` (ingress)
+     - Synchronizer per bit, Gray coded
+   * - ``u_read_reset_sync.rst_n_sync`` (core)
+     - ``u_read_side_ready_sync`` (ingress)
+     - Synchronizer, one bit
+   * - Register file words (written on ingress)
+     - Read port (core)
+     - Read enabled only by the synchronized write pointer
+
+Each synchronizer is reset by the reset of its own side, which clears its
+first stage, and its output is compared or converted to binary only after
+the second stage. A beat accepted at an ``ingress_clk`` edge is presented to
+the flow classifier one ingress cycle and three to four core cycles later.
+The reset of the FIFO is described in section 7.
+
+4.2 Flow classifier
+-------------------
+
+The flow table ``u_flow_table`` is one 256x32 SRAM addressed by descriptor
+bits 7:0. Entry *i* holds the pool in bits 4:0 and the core in bits 10:8. The
+valid bit of each entry is a flop outside the SRAM, cleared by the core
+reset, because the SRAM contents are unknown after power-up. Pool and core
+are forced to zero while the valid bit is 0, so SRAM contents that were never
+written cannot reach the enqueue engine or a configuration response.
+
+The classifier has one lookup stage. A descriptor is accepted into the stage
+register at the edge that reads its flow entry from the SRAM. The result is
+presented in the next cycle straight from the SRAM read data, and it is
+copied into a holding register if the enqueue engine does not take it in
+that cycle. The valid bit is sampled at the same edge as the SRAM read, so a
+result never pairs a new valid bit with an old word. One descriptor can be
+classified every cycle.
+
+A configuration access owns the SRAM port in the cycle in which it is
+requested. A lookup that meets it is read in a later cycle and therefore sees
+the configuration write. Each table access is answered to the configuration
+registers two cycles after it is accepted. A read returns the valid bit, the
+pool and the core, with pool and core zero while the entry is not valid.
+
+4.3 Enqueue engine
+------------------
+
+The enqueue engine keeps descriptors in an in-order queue of four slots. A
+slot holds descriptor bits 95:0, the pool, the core and, once answered, the
+handle and the success bit. Four pointers walk the slots in order. They mark
+the next slot to take a descriptor, to send its acquire, to receive its
+response and to leave for its portal queue.
+
+A descriptor that misses in the flow table is taken and dropped at once and
+counted. A hit takes a slot. Acquires are sent in slot order through the
+acquire arbiter of the dispatch (section 2.7), and their responses return in
+the same order. Every outstanding acquire owns a slot, so a response is
+always written in the cycle in which it arrives. The oldest slot is offered
+to the portal queue of its core once its response is in. A failed acquire
+drops the descriptor, and each descriptor written to a portal queue is
+counted. The miss, failure and enqueue pulses are registered before the
+configuration registers count them. The number of slots is derived in
+section 12.5.
+
+4.4 Portal queues
 -----------------
 
-The portal queues of cores 0 to 3 are held in ``u_portal_ram0`` and those
-of cores 4 to 7 in ``u_portal_ram1``. Core *c* uses words 64 (*c* mod 4) to
-64 (*c* mod 4) + 63 of its SRAM as a circular queue, with head, tail and
-count in flops. An enqueue and a dequeue that meet on one SRAM are served in
-turn. A full portal queue stalls the front end, which then holds
-``ingress_tready`` low once the FIFO has filled.
+The portal queues hold 64 descriptors for each of the eight cores in two
+256x128 SRAMs. The queues of cores 0 to 3 are held in ``u_portal_ram0`` and
+those of cores 4 to 7 in ``u_portal_ram1``. Core *c* uses words 64 (*c* mod 4)
+to 64 (*c* mod 4) + 63 of its SRAM as a circular queue, with a 6-bit head, a
+6-bit tail and a 7-bit count (0 to 64) in flops.
+
+An enqueue writes the tail word of the queue of its core. It is refused while
+that queue holds 64 descriptors or while a dequeue is given the same SRAM in
+that cycle. A dequeue of a queue that holds descriptors reads its head word.
+A dequeue of an empty queue needs no SRAM access, is never refused and is
+answered as empty. An enqueue and a dequeue that need the same SRAM in one
+cycle are served in turn. A turn bit per SRAM gives the next conflict to the
+side that lost the last one, and the enqueue has the first turn after reset.
+A dequeue that meets an enqueue to the same empty queue is answered as empty,
+which is one of the outcomes that the bpm_tile interface, section 5, allows.
+
+A dequeue accepted in cycle *c* is answered in cycle *c* + 2. The SRAM word
+goes straight into the response register, which is behind a clock gate that
+is enabled only for a response. ``status_portal_nonempty`` is registered at
+the same edge as the count of each queue. A full portal queue stalls the
+front end, which then holds ``ingress_tready`` low once the FIFO has filled.
+
+4.5 Configuration registers
+---------------------------
+
+The configuration registers hold the register map of the bpm_tile interface,
+section 3.4, and take one request at a time. A request accepted in cycle *c*
+is answered in cycle *c* + 2, except a FLOW_ENTRY access, which goes through
+the flow classifier and is answered in cycle *c* + 5. No further request is
+accepted until the response. A write takes effect at the edge that registers
+its response.
+
+The counters and ERROR_STATUS follow the rules below, which the interface
+leaves open.
+
+.. list-table:: Counter and status rules
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Several bits of one drop vector high in one cycle
+     - The counter adds the number of bits set and saturates at 0xFFFF
+   * - Event in the cycle of a clearing write
+     - The counter is cleared and the event of that cycle is counted
+   * - Error event in the cycle of a write of 1 to its ERROR_STATUS bit
+     - The bit stays set
+   * - ``status_error``
+     - Registered from ERROR_STATUS, one cycle after a bit changes
 
 5. Memories
 ===========
@@ -287,8 +717,8 @@ enables and a write mask. The repository therefore carries its own
 behavioural model of each of the four macros in ``models/``, with the pin
 names of the LEF views. In these models a write replaces the word, and read
 data is unknown after a cycle in which the macro was not enabled, so read
-data is either registered or used in the cycle it appears. The memories run
-of the testbench rewrites a word of each macro and reads it back.
+data is either registered or used in the cycle it appears. The ``memories``
+run of the testbench rewrites a word of each macro and reads it back.
 
 The timing views of the macros exist for the typical corner only. Sign-off
 derates them by 10% instead of the 5% OCV of the other cells, and every
@@ -345,11 +775,24 @@ afterwards, is specified in the bpm_tile interface, section 6.
 
 Inside the tile, ``core_rst_n`` enters a reset synchronizer on ``core_clk``
 that asserts at once and releases after two clock edges. Its output drives
-the synchronous reset of every core flop. The ingress FIFO is reset as a
-whole by either reset. Either input asserts the reset synchronizers of both
-FIFO sides together, each side leaves reset in its own clock, and the write
-side holds ``ingress_tready`` low until both sides are out of reset, so that
-the two pointers always restart together.
+the synchronous reset of every core flop.
+
+The ingress FIFO is reset as a whole by either reset. The two reset inputs
+are combined by an AND gate into the asynchronous reset of two reset
+synchronizers, one on ``ingress_clk`` for the write side and one on
+``core_clk`` for the read side. Both sides therefore enter reset together,
+and each leaves it two edges of its own clock after the later reset input
+rises. The read side uses its own synchronized reset instead of the core
+reset of the tile, because an ingress reset alone must also clear it. A
+third synchronizer carries the reset of the read side into the ingress
+domain, and ``ingress_tready`` stays low until it shows the read side out of
+reset. The two pointers therefore always restart together, and
+``ingress_tready`` rises six ingress cycles after the later reset input
+rises, with ``core_clk`` running. A reset discards every entry that the flow
+classifier has not taken, together with a beat accepted at the first ingress
+edge after the reset asserts. After an ingress reset alone, a descriptor that
+the classifier has already taken goes on to its portal queue (bpm_tile
+interface, section 6).
 
 All flops other than those of the reset synchronizers use a synchronous
 reset, because the library has no scan flop with an asynchronous clear. The
@@ -381,8 +824,9 @@ The tile is constrained in two modes, each with its own SDC file in
 flops in 16 chains. Chains 0 to 14 are clocked by ``core_clk`` and chain 15
 by ``ingress_clk``, so no chain crosses a clock domain. The chains are
 stitched by placement, and no chain ends on the first stage of a
-synchronizer. With the estimate of section 11 at ``CACHED_HANDLES`` = 6,
-each core chain holds about 890 flops, and the ingress chain about 160.
+synchronizer. The first synthesis at ``CACHED_HANDLES`` = 6 has 15,430 flops
+(section 11). With about 160 flops in the ingress chain, as estimated before
+synthesis, each core chain will hold about 1,020 flops.
 
 .. Section filled from the first synthesis: chain lengths.
 
@@ -447,8 +891,9 @@ aside for the port buffer and, on the inputs, the hold cells. That leaves
 327.6 ps for the wire across the edge strip and the setup time of the
 register, before the 5% late derate.
 
-The through flit path from the input buffer to the output register on the
-far edge has one core period, 1,127.6 ps after uncertainty. Paths between
+The through flit path from the input register on one edge to the output
+register on the far edge (section 2.6) has one core period, 1,127.6 ps after
+uncertainty. Paths between
 the clock domains are held to 1,160 ps (section 6). SLVT cells may make up
 at most 35% of the instances.
 
@@ -550,58 +995,115 @@ the power pins of the block. Each macro has its own straps over its M4
 supply pins. The static IR drop limit is 3% per rail, with the macros taken
 at 6 mW per 256x128, 4 mW per 256x64 and 2 mW per other macro, 34 mW in all.
 
-11. Size estimate
-=================
+11. Size
+========
 
-Each cached handle bit is a scan flop with a four-way next-state select, and
-the cache therefore sets the size. The estimate below is taken at
-``CACHED_HANDLES`` = 8 and checked at the first synthesis.
+11.1 First synthesis
+--------------------
 
-.. list-table:: Size at CACHED_HANDLES = 8
+The tile was synthesized at three values of ``CACHED_HANDLES`` with the ORFS
+flow, in which yosys reads the RTL through read_slang and maps it to the LVT,
+RVT and SLVT standard cells at the slow corner. The counts include the
+buffers and leave out the macros. The results are given in the table below
+(first synthesis, ORFS yosys at the slow corner).
+
+.. list-table:: Size against CACHED_HANDLES, first synthesis
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 16 20 22 18 24
 
-   * - Part
-     - Flops
+   * - CACHED_HANDLES
      - Cells
-     - Scales with CACHED_HANDLES
-   * - Handle cache, 32 x 8 x 32 bits, and handle select
-     - 8,192
-     - 30,000
-     - Yes
-   * - Pool state, depletion, fill and spill schedulers
-     - 1,000
-     - 5,000
-     - No
-   * - Ring stop, input buffers, eject queues and arbiters
-     - 4,600
-     - 14,000
-     - No
-   * - Front end, portal control, configuration
-     - 1,800
-     - 10,000
-     - No
+     - Pool manager cells
+     - Flops
+     - Standard cell area (um2)
+   * - 4
+     - 58,751
+     - 29,204
+     - 13,350
+     - 8,482
+   * - 6
+     - 73,416
+     - 43,894
+     - 15,430
+     - 10,342
+   * - 8
+     - About 81,000
+     - 52,926
+     - Not reported
+     - Not reported
+
+The run at 8 reported only the pool manager count and an approximate total.
+``CACHED_HANDLES`` is set to 6, the smallest value at which the tile meets
+its throughput (section 12.6). The cells of each unit at that setting are
+given in the table below (first synthesis, ORFS yosys at the slow corner).
+The nine macros add 6,437.2 um2 to the 10,342 um2 of standard cells
+(section 5).
+
+.. list-table:: Cells per unit at CACHED_HANDLES = 6, first synthesis
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Cells
+     - Share (%)
+   * - ring_stop
+     - 10,810
+     - 14.7
+   * - request_dispatch
+     - 1,463
+     - 2.0
+   * - response_queue
+     - 3,766
+     - 5.1
+   * - pool_manager
+     - 43,894
+     - 59.8
+   * - ingress_fifo
+     - 573
+     - 0.8
+   * - flow_classifier
+     - 2,393
+     - 3.3
+   * - enqueue_engine
+     - 3,184
+     - 4.3
+   * - portal_queues
+     - 2,074
+     - 2.8
+   * - config_regs
+     - 5,219
+     - 7.1
+   * - Top level
+     - 40
+     - 0.1
    * - Total
-     - 15,592
-     - 59,000
-     -
+     - 73,416
+     - 100.0
 
-The ring stop flops are made up of 2,880 in the input buffers
-(2 directions x 2 classes x 5 slots x 144 bits), 580 in the input and output
-registers, and 1,008 in the eject queues (2 directions x 4 entries x 126
-bits for the acquire, release and other queues), with about 130 for credit
-counts, pointers and arbiters. The response queues are not itemized, and an
-entry of the other-response queue costs about 150 flops because a dequeue
-response carries a whole descriptor.
+11.2 Against the estimate
+-------------------------
 
-The cache contributes 3,750 cells and 1,024 flops per cached handle, and the
-rest of the tile 29,000 cells and 7,400 flops. The area basis is 10,900 um2
-of standard cells at ``CACHED_HANDLES`` = 8, including scan, hold buffers,
-taps and clock tree, which is about 0.185 um2 per cell. The core sizes below
-follow from that, the 6,437.2 um2 of macros, 54% utilization and an aspect
-ratio of 1.3.
+The tile was planned at about 50,000 standard cells. At
+``CACHED_HANDLES`` = 6 the first synthesis gives 73,416 cells, which is about
+47% above the plan. A setting of 4 comes nearer the plan with 58,751 cells,
+but it misses the throughput requirement (section 12.6).
 
-.. list-table:: Size against CACHED_HANDLES
+Most of the excess is in the handle cache. Each cached handle bit is a flop
+with a next-state select, and the estimate allowed about three cells for each
+such flop. The pool manager takes 6.6 cells per flop in the first synthesis.
+The estimate at 6, which is given below, allowed 51,500 cells for the tile
+and 27,500 for the pool manager. The first synthesis exceeds it by 21,916
+cells, of which the pool manager accounts for about 16,400.
+
+The estimate made before synthesis scaled with 3,750 cells and 1,024 flops
+per cached handle, on a base of 29,000 cells and 7,400 flops for the rest of
+the tile. It took 0.185 um2 per cell, including scan, hold buffers, taps and
+the clock tree, and derived each core from that area, the 6,437.2 um2 of
+macros, 54% utilization and an aspect ratio of 1.3. Section 10 uses these
+core sizes until the outline is fixed from the synthesized area. The estimate
+is given in the table below.
+
+.. list-table:: Size against CACHED_HANDLES, estimate before synthesis
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -631,23 +1133,39 @@ ratio of 1.3.
      - 13,671
      - 220.0 x 169.2
 
-The setting nearest 50,000 cells is 6 (51,500 cells, against 47,750 at 5).
-The value used is set from the cell count of the first synthesis.
-
-.. Section filled from the first synthesis: CACHED_HANDLES chosen, with the
-   synthesized cell and flop counts.
-
 12. Main sizes and margins
 ==========================
 
 12.1 Input buffer depth
 -----------------------
 
-The credit loop of a link has four register stages outside the input buffer:
-the credit register of the receiver, the credit input register of the
-sender, the output register of the sender and the input register of the
-receiver. A slot freed at edge *t* is therefore filled again at edge
-*t* + 4 at the earliest, which is a round trip of *R* = 4 cycles.
+The credit loop of a link has four register stages outside the input buffer.
+They are the credit register of the receiver, the credit input register of
+the sender, the output register of the sender and the input register of the
+receiver. The steps of the loop are listed in the table below, counted from
+the edge at which the sender loads a flit into its output register.
+
+.. list-table:: Credit loop
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Event
+   * - *L*
+     - Flit loaded into the output register of the sender
+   * - *L* + 1
+     - Flit in the input register of the receiver
+   * - *L* + 2
+     - Flit leaves the receiver's buffer, and its credit pulse is registered
+   * - *L* + 3
+     - Pulse sampled into the credit register of the sender
+   * - *L* + 4
+     - Next flit on that credit loaded into the output register
+
+A slot freed at edge *t* is therefore filled again at edge *t* + 4 at the
+earliest, which is a round trip of *R* = 4 cycles. The input register is not
+a slot, because it always empties at the next edge, into the buffer, the
+output register or an eject queue.
 
 To send one flit every cycle, a sender needs *R* credits in the loop at all
 times (in its counter, on the credit wire or as flits on their way), one for
@@ -677,16 +1195,15 @@ drives one link at full load and gives the flit rates below.
 12.2 Eject queue depth
 ----------------------
 
-An eject queue must keep taking one request a cycle from the head of its
-buffer while the pool pipeline serves other sources. The acquire arbiter has
-three sources (two directions and the enqueue engine), so an acquire that
-reaches the head of its queue is taken at the latest in the third cycle, and
-in those three cycles its direction can eject three acquires. Three entries
-therefore carry a direction through one whole turn of the arbiter. The
-fourth entry covers the cycle in which a freed entry is not yet seen when
-the full flag is taken from a register, which keeps the pool arbiter out of
-the ejection path at the ring edge. The release and other queues have the same
-depth, which is more than their two-source arbiters need.
+The eject queues must absorb runs of one request type from both directions.
+The pool pipeline takes one acquire and one release a cycle from the two
+directions together. While both directions send the same type, each of their
+queues of that type therefore grows by one entry every two cycles, and four
+entries carry such a run for about eight cycles before the request at the
+head of a buffer blocks the types behind it. A full queue takes a new entry
+in the cycle in which the dispatch takes its head (section 2.4), so a queue
+that is drained every cycle never stalls its buffer. The release and other
+queues have the same depth as the acquire queue.
 
 12.3 Request rates
 ------------------
@@ -734,12 +1251,15 @@ model.
 With each direction's type drawn independently, the prediction is 0.93
 acquires and 0.93 releases a cycle. The rate is below one because both
 directions at times offer the same type together, and the queue of that type
-then fills and holds the head of its buffer. With ``--seed 1`` to
+then fills and holds the head of its buffer. The RTL takes a new entry into
+a full queue in the cycle in which its head leaves (section 2.4), so the
+case of eject queues of four applies, and the case of a registered full flag
+shows the cost of the alternative. With ``--seed 1`` to
 ``--seed 10`` the first case lies between 0.930 and 0.938. The workload
 pattern never offers two acquires or two releases in one cycle, so it runs
-at the full rate that the workload run must measure.
+at the full rate that the ``workload`` run of the testbench must measure.
 
-The request mix run of the testbench measures the rates over a burst of 512
+The ``mix`` run of the testbench measures the rates over a burst of 512
 requests per direction, from the first to the last request served. The
 command ``python3 scripts/request_mix_model.py --burst 512`` gives the
 spread over seeds 1 to 100 below.
@@ -765,80 +1285,312 @@ spread over seeds 1 to 100 below.
      - 0.680
      - 0.803
 
-The request mix run passes when both of its rates are at least 0.82. This
+The ``mix`` run passes when both of its rates are at least 0.82. This
 lies below every result of the eject queues and above every result of the
 single register.
+
 
 12.4 Acquire latency
 --------------------
 
 An uncontended acquire passes the registers below. Edges are counted as in
-the bpm_tile interface, section 2.3, from the edge *n* at which the input
+the bpm_tile interface, section 3.1, from the edge *n* at which the input
 register samples the request.
 
 .. list-table:: Acquire path
    :header-rows: 1
-   :widths: 15 45 40
+   :widths: 12 36 32 20
 
    * - Edge
      - Register
+     - Logic before it
      - Unit
    * - *n*
      - Input register
+     - None, port only
      - ring_stop
    * - *n* + 1
-     - Request input buffer
+     - Acquire eject queue, with the class buffer passed while empty
+     - Decode, queue write
      - ring_stop
    * - *n* + 2
-     - Acquire eject queue
-     - ring_stop
+     - Pool request register
+     - Direction table, reservation, round robin
+     - request_dispatch
    * - *n* + 3
-     - Pool request register, after the acquire arbiter
+     - P1, pool state written back and handle in the response register of
+       the pool manager
+     - Pool update
      - pool_manager
    * - *n* + 4
-     - P1, pool state written back and handle taken
-     - pool_manager
-   * - *n* + 5
-     - Response register, flit built and direction chosen
+     - Response register, an entry of the response queue
+     - Queue write
      - response_queue
-   * - *n* + 6
+   * - *n* + 5
      - Output register
+     - Flit build, output arbiter
      - ring_stop
 
-The response is on the ring output after edge *n* + 6, six cycles after the
+The neighbour samples the response at edge *n* + 6, six cycles after the
 request arrived. The limit is eight cycles, which leaves two cycles of
-margin.
+margin. The ``workload`` run measured six cycles (testbench workload run,
+seeds 1 to 3, at ``CACHED_HANDLES`` of 4 and 6).
 
 12.5 Front-end rate
 -------------------
 
 The packet engine can deliver one descriptor per ``ingress_clk`` cycle,
-390.6 million a second. The front end takes at least one descriptor every
-two core cycles when nothing stalls it, which is 430.1 million a second, a
-margin of 10.1%. At the full ingress rate the 64-entry FIFO fills in
-163.8 ns, or 140.9 core cycles, so an empty FIFO absorbs a front-end stall
-of that length before ``ingress_tready`` falls. While both ring directions
-offer an acquire every cycle, the acquire arbiter gives the enqueue engine
-one turn in three, which is 286.7 million descriptors a second. During such
-a burst the FIFO fills and ``ingress_tready`` goes low, and no descriptor is
-lost.
+390.6 million a second, or 0.454 per core cycle. The front end takes at least
+one descriptor every two core cycles when nothing stalls it, which is
+430.1 million a second, a margin of 10.1%.
+
+The enqueue engine has four slots (section 4.3), which follow from the round
+trip of an acquire. A slot filled at edge *t* has its acquire accepted at
+*t* + 1. It receives the response at *t* + 3 when the pool manager answers
+two cycles after the handshake, its descriptor is enqueued at *t* + 4, and
+the slot is filled again at *t* + 5. Four slots therefore carry four
+descriptors in five cycles. The rates below were measured with the FIFO full
+at the start and nothing stalled (front-end unit test).
+
+.. list-table:: Front-end rate, front-end unit test
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Acquire response, edges after the handshake
+     - Descriptors per core cycle
+   * - 2
+     - 0.769
+   * - 3
+     - 0.645
+
+At the full ingress rate the 64-entry FIFO fills in 163.8 ns, or 140.9 core
+cycles, so an empty FIFO absorbs a front-end stall of that length before
+``ingress_tready`` falls. While both ring directions offer an acquire every
+cycle, the acquire arbiter gives the enqueue engine one turn in three, which
+is 286.7 million descriptors a second. During such a burst the FIFO fills and
+``ingress_tready`` goes low, and no descriptor is lost.
 
 12.6 Handle cache
 -----------------
 
-.. Section filled from the unit design notes: fill and spill marks, and the
-   burst at one acquire and one release a cycle that CACHED_HANDLES
-   guarantees when every request goes to the pools of one bank.
+``CACHED_HANDLES`` is set to 6, the smallest value at which the tile meets
+the required rate of one acquire and one release a cycle. The ``workload``
+run of the testbench offers a burst of 256 acquires and 256 releases, one of
+each a cycle, to pools drawn at random while every pool starts half full. Its
+rates are given in the table below (testbench workload run, seeds 1 to 3).
+
+.. list-table:: Burst rates against CACHED_HANDLES, testbench workload run
+   :header-rows: 1
+   :widths: 20 16 22 22 20
+
+   * - CACHED_HANDLES
+     - Seed
+     - Acquires per cycle
+     - Releases per cycle
+     - Acquire latency (cycles)
+   * - 4
+     - 1
+     - 0.941
+     - 0.945
+     - 6
+   * - 4
+     - 2
+     - 1.000
+     - 1.000
+     - 6
+   * - 4
+     - 3
+     - 0.996
+     - 1.000
+     - 6
+   * - 6
+     - 1 to 3
+     - 1.000
+     - 1.000
+     - 6
+
+A setting of 4 is nearer the planned 50,000 cells (section 11) but misses
+the required rate, and 6 meets it with all three seeds. The workload run
+results cover the settings 4 and 6.
+
+When every request goes to the pools of one bank, each acquire needs half a
+fill and each release half a spill, so one acquire and one release a cycle
+need one SRAM access every cycle. That is the whole bandwidth of the bank,
+and the cache adds no sustained margin. What ``CACHED_HANDLES`` guarantees is
+a burst that needs no SRAM access at all. A pool at rest holds between fill
+mark + 1 and spill mark - 1 handles in its cache (section 3.3), so it serves
+C / 2 acquires in a row, or C / 2 - 1 releases in a row, while the other
+seven pools of its bank hold the SRAM port. At 6 this is three acquires or
+two releases. The round robin of the bank scheduler bounds the wait for the
+port at seven cycles, which no value up to 12 covers. A pool that receives a
+request every cycle while all eight pools of its bank need the port
+therefore stalls.
+
+The pool manager alone was measured in its unit test with two kinds of
+traffic. The random bursts offer one acquire and one release every cycle to
+pools drawn at random from all 32 for 256 cycles, with every pool holding 32
+handles at the start, over 1,000 seeds. The one-bank run offers an acquire
+and a release in each of 4,000 cycles to the eight pools of one bank, with
+three seeds. The stalls are given in the table below (pool manager unit
+test).
+
+.. list-table:: Pool manager stalls, pool manager unit test
+   :header-rows: 1
+   :widths: 16 32 26 26
+
+   * - CACHED_HANDLES
+     - Random bursts with a stall
+     - One bank, acquire stall cycles
+     - One bank, release stall cycles
+   * - 6
+     - 8 of 1,000, one stall cycle each
+     - 7 to 8
+     - 2 to 4
+   * - 8
+     - 0 of 1,000
+     - 1 to 4
+     - 0 to 1
+   * - 12
+     - 0 of 300
+     - 0 to 1
+     - 0
+
+At the chosen setting of 6, a random burst can therefore lose a cycle to a
+fill or spill that waits for the SRAM port, although the workload run of the
+tile did not with seeds 1 to 3. This is a known limit of the setting. A
+setting of 8 removed the stalls of the random bursts in the unit test, at a
+cost of about 9,000 more cells in the pool manager (section 11).
+
+12.7 Response queue depth
+-------------------------
+
+The depths of the response queues cover the reservation loop of the
+dispatch (section 2.7). Its steps are listed in the table below, counted from
+the edge *k* at which the request register is loaded and the entry is
+reserved.
+
+.. list-table:: Reservation loop
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Event
+     - Acquire
+     - Dequeue
+     - Configuration
+   * - Request register loaded, entry reserved
+     - *k*
+     - *k*
+     - *k*
+   * - Response register loaded
+     - *k* + 1
+     - *k* + 2
+     - *k* + 2
+   * - Response queue written
+     - *k* + 2
+     - *k* + 3
+     - *k* + 3
+   * - Output register loaded, pop registered
+     - *k* + 3
+     - *k* + 4
+     - *k* + 4
+   * - Reservation counter updated
+     - *k* + 4
+     - *k* + 5
+     - *k* + 5
+   * - First load that reuses the entry
+     - *k* + 5
+     - *k* + 6
+     - *k* + 6
+
+One acquire a cycle for one direction therefore holds five entries. The
+acquire queue is six deep, which leaves one cycle of output contention
+before the dispatch stalls. The other queue is four deep. The configuration
+registers take a request every two cycles, which holds three entries, and
+dequeues alone reach four entries in six cycles.
 
 13. Protocol models
 ===================
 
-The ring link and the pool pipeline are model-checked in Murphi.
-``murphi/ring_link.m`` covers the credits, the bubble rule and the output
-arbitration over a ring of three stops. ``murphi/pool_pipeline.m`` covers
-the pool pipeline of one SRAM bank cycle by cycle. Both are run by
-``make model`` outside CI.
+The ring link and the pool pipeline are modelled in the Murphi language and
+checked with the Rumur model checker. ``murphi/ring_link.m`` covers the
+credits, the bubble rule and the output arbitration over a ring of three
+stops. ``murphi/pool_pipeline.m`` covers the pool pipeline of one SRAM bank
+cycle by cycle. Both are run by ``make model``, outside CI.
 
-.. Section filled from the unit design notes: model sizes and run times,
-   findings, decisions taken while writing the models, what each model
-   leaves out, and the testbench run that each counterexample became.
+13.1 Ring link model
+--------------------
+
+.. Section filled from the ring link model runs: model size and run time,
+   findings, decisions taken while writing the model, what it leaves out,
+   and the testbench run that each counterexample became.
+
+13.2 Pool pipeline model
+------------------------
+
+The model follows one bank cycle by cycle with three pools at
+``CACHED_HANDLES`` = 4 (fill mark 1, spill mark 4), two SRAM words per pool,
+a pool capacity of six and seven handle tokens. Six handles are the fewest
+that put two words in the SRAM, and the seventh token lets a release meet a
+full pool. The request registers hold a request until it is accepted, and
+the tokens form a scalarset. The model checks the properties below.
+
+* Ownership. Every token is in exactly one place, which is outside the tile,
+  in a request or response register, in a cache, in an SRAM word or in a
+  fill in flight.
+* Order. The SRAM words, the fill in flight and the cache, read from the
+  bottom, equal a reference stack kept for each pool.
+* Data. Every acquire returns the top of the reference stack, and an acquire
+  fails only on an empty pool.
+* Reservation. cached + 2 landing never exceeds C, and no spill is due while
+  a fill of the same pool lands.
+* Progress. In the model, an acquire waits at most four cycles and a release at most three,
+  which rules out deadlock.
+
+Rumur finds no error in 13,476 states, with 625,071 rules fired in about
+35 seconds.
+
+The rules that the architecture left open were settled by running variants
+of the model. Each variant is listed in the table below with the failure it
+showed, the rule chosen and the case of the testbench that now covers it.
+
+.. list-table:: Pool pipeline model findings
+   :header-rows: 1
+   :widths: 22 30 22 26
+
+   * - Variant
+     - Failure found
+     - Rule chosen
+     - Testbench case
+   * - A release waits only for a full cache
+     - Releases in the cycle a fill starts and in its landing cycle push the
+       fill beyond the cache
+     - A release waits while cached + 2 landing >= C
+     - ``pool_limits`` run, release while a fill of the pool is in flight
+   * - An acquire waits only while the SRAM holds words
+     - An acquire that meets an empty cache while the last word is in flight
+       is answered with failure
+     - An acquire also waits while a fill lands
+     - ``pool_limits`` run, acquire while the last SRAM word is in flight
+   * - Fill mark 2 at C = 4
+     - The cache overflows when a release meets the landing fill
+     - Fill mark at most C - 3
+     - ``pool_limits`` run, fill started at the fill mark with releases at
+       its start and landing
+   * - Spill mark 2 at C = 3
+     - A spill and an acquire in one cycle take the same entry
+     - Spill mark at least 3
+     - None, the marks are fixed by the formula of section 3.3
+   * - Spill mark one lower, at fill mark + 2
+     - No error, but an idle pool alternates between fills and spills
+     - Spill mark three above the fill mark
+     - None, the marks are fixed by the formula of section 3.3
+
+The model leaves out the other three banks, which share only the request
+register, and five of the eight pools of a bank. Its pool capacity is six
+instead of 64. The depletion flags, the thresholds, the free count, the
+response fields other than the handle, the arbitration of the acquire
+sources ahead of the pool request register, handles released twice, clock
+gating, reset and the SRAM read timing are not modelled. The marks at
+``CACHED_HANDLES`` of 6, 8 and 12, the limit on the entries that take fill
+data, and the decode of a full pool and of the landing entries from the cache
+level are checked by the pool manager unit test and not by the model.
