@@ -48,7 +48,10 @@ following.
 The ring is reset as a whole by ``core_rst_n``. Every stop of one ring
 receives the same core reset, asserted together. Each stop synchronizes the
 release itself, so the stops may leave reset in different cycles, which the
-receiver-granted credits allow. No stop of a ring may be reset while the
+receiver-granted credits allow. A sender still in reset loses the grants it
+receives, and the tile sends its first grant two cycles after its own reset
+ends, so the stops of one ring must leave reset within two cycles of each
+other. A common ``core_rst_n`` through two-flop synchronizers meets this. No stop of a ring may be reset while the
 others run, because the flits in its buffers and the credits it holds would
 be lost.
 

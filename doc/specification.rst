@@ -1520,9 +1520,60 @@ cycle by cycle. Both are run by ``make model``, outside CI.
 13.1 Ring link model
 --------------------
 
-.. Section filled from the ring link model runs: model size and run time,
-   findings, decisions taken while writing the model, what it leaves out,
-   and the testbench run that each counterexample became.
+The model follows one direction of a ring of three stops with two slots
+per class, receiver-granted credits, stops that leave reset in any order,
+the bubble rule, ejection of requests, answers in the response class and the
+round-robin output arbitration that waits on the source whose turn it is.
+Each stop has two requests outstanding at most. A flit that reaches a stop
+in reset or a full buffer is an error. The model checks the properties
+below.
+
+* Ownership. No flit is lost or duplicated, and credits held, owed and in
+  buffers add up to the slots of every link.
+* Order. Flits of one source, destination and class arrive in order.
+* Data. Every answer carries the tag of its request.
+* Progress. No state is stuck, and every request is eventually answered
+  while stops always accept responses.
+
+The results of the variants are listed below, each from a run on two
+threads. ``make model`` checks the variant as built on four threads in about
+three minutes (2,074,122 states).
+
+.. list-table:: Ring link model runs
+   :header-rows: 1
+
+   * - Variant
+     - Result
+     - States
+   * - As built (wait on the turn, inject on two credits, counters reset to zero)
+     - No error
+     - 2,074,122
+   * - Sender counters reset to full
+     - Error: a flit reaches a stop still in reset
+     - 6
+   * - Injection on one free credit
+     - Deadlock: all request slots hold flits two stops from home
+     - 1,012,784
+   * - Wait on the turn held per class, with a time-out
+     - No error
+     - 2,223,907
+
+Writing the model fixed two points. The first credit is granted two cycles
+after a stop's reset ends, so neighbouring stops must leave reset within two
+cycles of each other (bpm_tile integration notes, section 2). An earlier form of the model, in
+which a stop's own requests and own responses were separate sources of one
+arbiter, deadlocked under the plain wait, because a stop waiting on its own
+request with one credit blocked its own response. The tile injects responses
+only, so its arbiter has a single own source and the plain wait is kept.
+
+The model leaves out the second direction, cycle timing (a credit returns in
+the step in which its flit leaves), the depth of five, drops, strap errors,
+resets in mid-traffic and the eject and response queues, which it replaces
+by one answer slot per stop. Its two counterexamples are covered at the
+ports by the reset_credit run (no credit during reset, a request offered in
+the first cycle after the first credit, and a response that waits for two
+credits) and the saturate run (no own response sent while the tile holds
+fewer than two credits).
 
 13.2 Pool pipeline model
 ------------------------

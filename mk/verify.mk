@@ -17,7 +17,7 @@ model: $(foreach name,$(MODELS),$(MODEL_BUILD)/$(name).log)
 
 $(MODEL_BUILD)/%.log: murphi/%.m
 	@mkdir -p $(MODEL_BUILD)
-	rumur --threads 2 --output $(MODEL_BUILD)/$*.c $<
+	rumur --threads 4 --output $(MODEL_BUILD)/$*.c $<
 	cc -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
 	timeout 300 $(MODEL_BUILD)/$* > $@.new 2>&1 || { tail -40 $@.new; exit 1; }
 	grep -q "No error found" $@.new || { tail -40 $@.new; exit 1; }
