@@ -493,7 +493,7 @@ accepts a transfer while the logic behind it is in reset.
    * - core_rst_n
      - Empties every pool, portal queue, ring buffer, eject and response queue, and the ingress FIFO. Clears the flow valid bits, counters and ERROR_STATUS, and sets the thresholds to their reset values. Sets every credit count to zero and drives no flit and no credit until it ends.
    * - ingress_rst_n
-     - Empties the ingress FIFO. Descriptors already read from the FIFO are still enqueued, and nothing else changes.
+     - Empties the ingress FIFO. Descriptors already read from the FIFO, at most six, are still enqueued or dropped as usual, and nothing else changes.
 
 Either reset resets both sides of the FIFO at once, and each side leaves
 reset in its own clock. ``ingress_tready`` stays low until both sides are out

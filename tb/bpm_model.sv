@@ -46,6 +46,9 @@ package bpm_model_pkg;
   localparam int FRONTEND_LATENCY = 48;
   localparam int FRONTEND_STEP    = 2;
 
+  // Descriptors the front end holds between the FIFO and a portal queue
+  localparam int FRONTEND_HELD    = 6;
+
   // ---------------------------------------------------------- flit actions
   typedef enum int {
     FLIT_THROUGH,
@@ -73,15 +76,19 @@ package bpm_model_pkg;
     int     direction;
   } acquire_t;
 
+  // An ordered descriptor takes the top of its pool in arrival order; the
+  // handle of any other is only known to be in the pool.
   typedef struct {
     logic [127:0]      descriptor;
     int                pool;
     int                portal;
+    int                counted;
     longint            index;
     longint            accepted;
+    int                group;
     descriptor_state_t state;
-    bit                handle_known;
-    logic [31:0]       handle;
+    bit                ordered;
+    bit                undecided;
   } descriptor_t;
 
   // -------------------------------------------------------------- flit fields
@@ -123,6 +130,8 @@ package bpm_model_pkg;
     acquire_t    acquires [POOLS][$];
     int          dequeues [PORTALS];
     int          frontend_unknown [POOLS];
+    int          frontend_ordered [POOLS];
+    int          frontend_undecided [POOLS];
     int          frontend_inflight [POOLS];
     int          threshold_low [POOLS];
     int          threshold_high [POOLS];
@@ -138,8 +147,9 @@ package bpm_model_pkg;
     descriptor_t frontend [$];
     longint      frontend_clock;
     longint      descriptor_index;
-    longint      maybe_enqueued_max;
-    longint      maybe_discarded_min;
+    int          reset_group;
+    longint      maybe_enqueued_max [int];
+    longint      maybe_discarded_min [int];
 
     // Counters and status
     int          counter [9];
@@ -160,6 +170,8 @@ package bpm_model_pkg;
         ring_outstanding[p][1] = 0;
         acquires[p].delete();
         frontend_unknown[p]    = 0;
+        frontend_ordered[p]    = 0;
+        frontend_undecided[p]  = 0;
         frontend_inflight[p]   = 0;
         threshold_low[p]       = 8;
         threshold_high[p]      = 16;
@@ -183,56 +195,90 @@ package bpm_model_pkg;
       last_release_settle = now;
       frontend_clock      = now;
       descriptor_index    = 0;
-      maybe_enqueued_max  = -1;
-      maybe_discarded_min = 64'h7FFF_FFFF_FFFF_FFFF;
+      reset_group         = 0;
+      maybe_enqueued_max.delete();
+      maybe_discarded_min.delete();
     endfunction
 
-    // Entries not yet read from the FIFO are lost, the rest are still enqueued,
-    // so every descriptor still in flight becomes a maybe.
-    function void reset_ingress();
+    // Descriptors already read from the FIFO are still enqueued and the rest
+    // are lost. Behind a descriptor that a full portal certainly stalls, the
+    // front end can have read no more than FRONTEND_HELD, so the ones after
+    // them are lost for certain. The others become maybes.
+    function string reset_ingress(longint now);
+      string message;
+      int    read_limit;
+      message    = "";
+      read_limit = frontend.size();
       foreach (frontend[i]) begin
-        if (frontend[i].state == DESC_PENDING) begin
-          mark_maybe(frontend[i].index);
+        if (frontend[i].pool >= 0 && !frontend[i].undecided && portal_full(frontend[i].portal)) begin
+          read_limit = i + FRONTEND_HELD;
+          break;
         end
-        if (frontend[i].pool >= 0 && frontend[i].state == DESC_PENDING) begin
-          frontend_inflight[frontend[i].pool]--;
+      end
+      reset_group++;
+      foreach (frontend[i]) begin
+        descriptor_t entry;
+        entry = frontend[i];
+        if (entry.undecided) begin
+          frontend_undecided[entry.pool]--;
+          if (i < read_limit) begin
+            message = $sformatf("stimulus: descriptor %0d for pool %0d may or may not find a handle",
+                                entry.index, entry.pool);
+          end
+        end else if (i >= read_limit) begin
+          discard_unread(entry);
+        end else if (entry.pool < 0) begin
+          message = $sformatf("stimulus: dropped descriptor %0d may have been read before an ingress reset",
+                              entry.index);
+        end else begin
+          mark_maybe(entry);
+        end
+        if (entry.pool >= 0) begin
+          if (!entry.undecided) begin
+            frontend_inflight[entry.pool]--;
+          end
+          update_depletion(entry.pool, pool_busy(entry.pool, now));
         end
       end
       frontend.delete();
+      return message;
     endfunction
 
-    // Handles predicted for descriptors in flight are no longer certain once
-    // a ring request meets them on the pool, so they go back on the stack.
-    function void unreserve(int pool);
-      while (1'b1) begin
-        int     core;
-        int     slot;
-        longint latest;
-        core   = -1;
-        slot   = -1;
-        latest = -1;
-        for (int c = 0; c < PORTALS; c++) begin
-          foreach (portal[c][k]) begin
-            if (portal[c][k].pool == pool && portal[c][k].handle_known &&
-                portal[c][k].state == DESC_PENDING && portal[c][k].index > latest) begin
-              core   = c;
-              slot   = k;
-              latest = portal[c][k].index;
-            end
-          end
-        end
-        if (core < 0) begin
+    // A descriptor never read from the FIFO leaves no trace
+    function void discard_unread(descriptor_t entry);
+      uncount(entry.counted);
+      if (entry.pool < 0) begin
+        return;
+      end
+      if (entry.ordered) begin
+        frontend_ordered[entry.pool]--;
+      end else begin
+        frontend_unknown[entry.pool]--;
+      end
+      foreach (portal[entry.portal][k]) begin
+        if (portal[entry.portal][k].index == entry.index) begin
+          portal[entry.portal].delete(k);
           break;
         end
-        begin
-          pool_entry_t entry;
-          entry.handle    = portal[core][slot].handle;
-          entry.direction = 2;
-          entry.arrival   = -1;
-          entry.settle    = 0;
-          stack[pool].push_back(entry);
-          portal[core][slot].handle_known = 1'b0;
-          frontend_unknown[pool]++;
+      end
+    endfunction
+
+    function void uncount(int index);
+      if (index >= 0 && counter[index] > 0) begin
+        counter[index]--;
+      end
+    endfunction
+
+    // Descriptors in flight lose their turn on the pool once a ring request
+    // meets them there.
+    function void forget_order(int pool);
+      for (int c = 0; c < PORTALS; c++) begin
+        foreach (portal[c][k]) begin
+          if (portal[c][k].pool == pool && portal[c][k].ordered && portal[c][k].state == DESC_PENDING) begin
+            portal[c][k].ordered = 1'b0;
+            frontend_ordered[pool]--;
+            frontend_unknown[pool]++;
+          end
         end
       end
     endfunction
@@ -248,14 +294,23 @@ package bpm_model_pkg;
       last_release_settle = now;
     endfunction
 
-    function void mark_maybe(longint index);
-      for (int c = 0; c < PORTALS; c++) begin
-        foreach (portal[c][k]) begin
-          if (portal[c][k].index == index && portal[c][k].state == DESC_PENDING) begin
-            portal[c][k].state = DESC_MAYBE;
+    function void mark_maybe(descriptor_t entry);
+      foreach (portal[entry.portal][k]) begin
+        if (portal[entry.portal][k].index == entry.index) begin
+          if (portal[entry.portal][k].ordered) begin
+            portal[entry.portal][k].ordered = 1'b0;
+            frontend_ordered[entry.pool]--;
+            frontend_unknown[entry.pool]++;
           end
+          portal[entry.portal][k].state = DESC_MAYBE;
+          portal[entry.portal][k].group = reset_group;
         end
       end
+    endfunction
+
+    // A portal that no dequeue can free before the front end writes to it
+    function bit portal_full(int core);
+      return portal_certain(core) >= PORTAL_DEPTH && dequeues[core] == 0;
     endfunction
 
     // ---------------------------------------------------------- straps
@@ -293,20 +348,23 @@ package bpm_model_pkg;
       return FLIT_EJECT;
     endfunction
 
-    function void count_event(int index, int bit_index);
-      if (counter[index] < COUNTER_MAX) begin
-        counter[index]++;
-      end
+    // Returns the counter's index when it counted, else -1
+    function int count_event(int index, int bit_index);
       if (bit_index >= 0) begin
         error_status[bit_index] = 1'b1;
       end
+      if (counter[index] < COUNTER_MAX) begin
+        counter[index]++;
+        return index;
+      end
+      return -1;
     endfunction
 
     function void count_drop(flit_action_t action);
       case (action)
-        FLIT_DROP_DST:  count_event(2, 0);
-        FLIT_DROP_TYPE: count_event(3, 1);
-        FLIT_DROP_SRC:  count_event(4, 2);
+        FLIT_DROP_DST:  void'(count_event(2, 0));
+        FLIT_DROP_TYPE: void'(count_event(3, 1));
+        FLIT_DROP_SRC:  void'(count_event(4, 2));
         default: ;
       endcase
     endfunction
@@ -336,20 +394,36 @@ package bpm_model_pkg;
     endfunction
 
     function int free_count(int pool);
-      return stack[pool].size() - frontend_unknown[pool];
+      return stack[pool].size() - frontend_unknown[pool] - frontend_ordered[pool];
     endfunction
 
-    // Hysteresis is known exactly only while the pool sees one request at a time
-    function void update_depletion(int pool, bit busy);
+    function int maybe_handles(int pool);
       int count;
-      count = free_count(pool);
-      if (count <= threshold_low[pool]) begin
+      count = 0;
+      for (int c = 0; c < PORTALS; c++) begin
+        foreach (portal[c][k]) begin
+          if (portal[c][k].state == DESC_MAYBE && portal[c][k].pool == pool) begin
+            count++;
+          end
+        end
+      end
+      return count;
+    endfunction
+
+    // Hysteresis is known exactly only while the pool sees one request at a
+    // time, and the free count only between its bounds
+    function void update_depletion(int pool, bit busy);
+      int lowest;
+      int highest;
+      lowest  = free_count(pool) - frontend_undecided[pool];
+      highest = free_count(pool) + maybe_handles(pool);
+      if (highest <= threshold_low[pool]) begin
         depleted[pool]       = 1'b1;
         depleted_known[pool] = 1'b1;
-      end else if (count >= threshold_high[pool]) begin
+      end else if (lowest >= threshold_high[pool]) begin
         depleted[pool]       = 1'b0;
         depleted_known[pool] = 1'b1;
-      end else if (busy) begin
+      end else if (busy || lowest <= threshold_low[pool] || highest >= threshold_high[pool]) begin
         depleted_known[pool] = 1'b0;
       end
     endfunction
@@ -358,15 +432,15 @@ package bpm_model_pkg;
                                     output bit dropped);
       pool_entry_t entry;
       bit          busy;
-      unreserve(pool);
-      busy    = pool_busy(pool, now) || frontend_unknown[pool] > 0;
+      forget_order(pool);
+      busy    = pool_busy(pool, now) || frontend_unknown[pool] + frontend_undecided[pool] > 0;
       dropped = 1'b0;
-      if (stack[pool].size() >= POOL_CAPACITY) begin
+      if (stack[pool].size() - frontend_ordered[pool] >= POOL_CAPACITY) begin
         if (busy) begin
           return $sformatf("stimulus: release to pool %0d near full while requests overlap", pool);
         end
         dropped = 1'b1;
-        count_event(5, 4);
+        void'(count_event(5, 4));
         return "";
       end
       entry.handle        = handle;
@@ -382,7 +456,7 @@ package bpm_model_pkg;
 
     function void acquire_arrived(int pool, int direction, longint arrival);
       acquire_t entry;
-      unreserve(pool);
+      forget_order(pool);
       ring_outstanding[pool][direction]++;
       entry.arrival   = arrival;
       entry.direction = direction;
@@ -415,7 +489,8 @@ package bpm_model_pkg;
       int others;
       int certain;
       int found;
-      others  = acquires_ahead(pool, direction, arrival) + frontend_unknown[pool];
+      others  = acquires_ahead(pool, direction, arrival) + frontend_unknown[pool] +
+                frontend_ordered[pool] + frontend_undecided[pool];
       certain = settled_count(pool, arrival);
       ring_outstanding[pool][direction]--;
       if (!success) begin
@@ -468,52 +543,58 @@ package bpm_model_pkg;
       descriptor_t entry;
       int          flow;
       int          pool;
-      int          certain;
-      flow = descriptor[7:0];
+      int          ring;
+      bit          certain_hit;
+      bit          certain_fail;
+      bit          busy;
+      flow             = descriptor[7:0];
+      entry.descriptor = descriptor;
+      entry.pool       = -1;
+      entry.portal     = -1;
+      entry.counted    = -1;
+      entry.index      = descriptor_index++;
+      entry.accepted   = now;
+      entry.group      = -1;
+      entry.state      = DESC_PENDING;
+      entry.ordered    = 1'b0;
+      entry.undecided  = 1'b0;
       if (!flow_valid[flow]) begin
-        count_event(6, -1);
-        entry.pool  = -1;
-        entry.portal = -1;
+        entry.counted = count_event(6, -1);
+        frontend.push_back(entry);
+        return "";
+      end
+      pool         = flow_pool[flow];
+      ring         = ring_outstanding[pool][0] + ring_outstanding[pool][1];
+      certain_hit  = settled_count(pool, now) - frontend_unknown[pool] - frontend_ordered[pool] - ring >= 1;
+      certain_fail = stack[pool].size() == frontend_ordered[pool] && frontend_unknown[pool] == 0 && ring == 0;
+      // Whether it finds a handle is known only when it is processed
+      if (frontend_undecided[pool] > 0 || (!certain_hit && !certain_fail)) begin
+        entry.pool      = pool;
+        entry.portal    = flow_core[flow];
+        entry.undecided = 1'b1;
+        frontend_undecided[pool]++;
+        frontend.push_back(entry);
+        return "";
+      end
+      if (certain_fail) begin
+        entry.counted = count_event(7, -1);
+        frontend.push_back(entry);
+        return "";
+      end
+      entry.pool    = pool;
+      entry.portal  = flow_core[flow];
+      entry.counted = count_event(8, -1);
+      busy          = pool_busy(pool, now) || frontend_unknown[pool] > 0;
+      // With no other request on the pool it takes the top of the stack in turn
+      if (ring == 0 && frontend_unknown[pool] == 0 && settled_count(pool, now) == stack[pool].size()) begin
+        entry.ordered = 1'b1;
+        frontend_ordered[pool]++;
       end else begin
-        pool    = flow_pool[flow];
-        certain = settled_count(pool, now) - frontend_unknown[pool]
-                - ring_outstanding[pool][0] - ring_outstanding[pool][1];
-        if (stack[pool].size() == 0 && frontend_unknown[pool] == 0 &&
-            ring_outstanding[pool][0] + ring_outstanding[pool][1] == 0) begin
-          count_event(7, -1);
-          entry.pool   = -1;
-          entry.portal = -1;
-        end else if (certain >= 1) begin
-          entry.pool   = pool;
-          entry.portal = flow_core[flow];
-          count_event(8, -1);
-        end else begin
-          return $sformatf("stimulus: descriptor for pool %0d may or may not find a handle", pool);
-        end
+        frontend_unknown[pool]++;
       end
-      entry.descriptor   = descriptor;
-      entry.index        = descriptor_index++;
-      entry.accepted     = now;
-      entry.state        = DESC_PENDING;
-      entry.handle_known = 1'b0;
-      entry.handle       = '0;
-      if (entry.pool >= 0) begin
-        bit busy;
-        busy = pool_busy(entry.pool, now) || frontend_unknown[entry.pool] > 0;
-        // With no other request on the pool the handle is the top of the stack
-        if (ring_outstanding[entry.pool][0] + ring_outstanding[entry.pool][1] == 0 &&
-            frontend_unknown[entry.pool] == 0 && settled_count(entry.pool, now) == stack[entry.pool].size() &&
-            stack[entry.pool].size() > 0) begin
-          entry.handle_known = 1'b1;
-          entry.handle       = stack[entry.pool][$].handle;
-          void'(stack[entry.pool].pop_back());
-        end else begin
-          frontend_unknown[entry.pool]++;
-        end
-        frontend_inflight[entry.pool]++;
-        portal[entry.portal].push_back(entry);
-        update_depletion(entry.pool, busy);
-      end
+      frontend_inflight[pool]++;
+      portal[entry.portal].push_back(entry);
+      update_depletion(pool, busy);
       frontend.push_back(entry);
       return "";
     endfunction
@@ -553,7 +634,7 @@ package bpm_model_pkg;
 
     // The front end takes at least one descriptor every two core cycles
     // unless a full portal stalls it.
-    function void frontend_tick(longint now);
+    function string frontend_tick(longint now);
       while (frontend.size() > 0) begin
         descriptor_t head;
         head = frontend[0];
@@ -564,13 +645,19 @@ package bpm_model_pkg;
           frontend_clock = now + FRONTEND_LATENCY / 4;
           break;
         end
+        void'(frontend.pop_front());
+        frontend_clock = now + FRONTEND_STEP;
+        if (head.undecided) begin
+          frontend_undecided[head.pool]--;
+          return $sformatf("stimulus: descriptor %0d for pool %0d may or may not find a handle",
+                           head.index, head.pool);
+        end
         set_state(head, DESC_ENQUEUED);
         if (head.pool >= 0) begin
           frontend_inflight[head.pool]--;
         end
-        void'(frontend.pop_front());
-        frontend_clock = now + FRONTEND_STEP;
       end
+      return "";
     endfunction
 
     // A descriptor read from the FIFO before an ingress reset may still be
@@ -594,25 +681,16 @@ package bpm_model_pkg;
       return frontend.size() == 0;
     endfunction
 
-    function void discard_maybe(int core, int k);
-      int pool;
-      pool = portal[core][k].pool;
-      if (portal[core][k].index < maybe_discarded_min) begin
-        maybe_discarded_min = portal[core][k].index;
+    function void discard_maybe(int core, int k, longint now);
+      descriptor_t entry;
+      entry = portal[core][k];
+      if (!maybe_discarded_min.exists(entry.group) || entry.index < maybe_discarded_min[entry.group]) begin
+        maybe_discarded_min[entry.group] = entry.index;
       end
-      if (portal[core][k].handle_known) begin
-        pool_entry_t entry;
-        entry.handle    = portal[core][k].handle;
-        entry.direction = 2;
-        entry.arrival   = -1;
-        entry.settle    = 0;
-        stack[pool].push_back(entry);
-      end else begin
-        frontend_unknown[pool]--;
-      end
-      if (counter[8] > 0) begin
-        counter[8]--;
-      end
+      frontend_unknown[entry.pool]--;
+      uncount(entry.counted);
+      portal[core].delete(k);
+      update_depletion(entry.pool, pool_busy(entry.pool, now));
     endfunction
 
     function void dequeue_arrived(int core);
@@ -661,8 +739,7 @@ package bpm_model_pkg;
       if (window == 1) begin
         for (int i = 0; i < match; i++) begin
           if (portal[core][0].state == DESC_MAYBE) begin
-            discard_maybe(core, 0);
-            void'(portal[core].pop_front());
+            discard_maybe(core, 0, now);
           end
         end
         match = 0;
@@ -675,8 +752,9 @@ package bpm_model_pkg;
       end
       entry = portal[core][match];
       portal[core].delete(match);
-      if (entry.state == DESC_MAYBE && entry.index > maybe_enqueued_max) begin
-        maybe_enqueued_max = entry.index;
+      if (entry.state == DESC_MAYBE &&
+          (!maybe_enqueued_max.exists(entry.group) || entry.index > maybe_enqueued_max[entry.group])) begin
+        maybe_enqueued_max[entry.group] = entry.index;
       end
       if (entry.state == DESC_PENDING) begin
         foreach (frontend[i]) begin
@@ -686,12 +764,8 @@ package bpm_model_pkg;
         end
       end
       dequeue_freed(now);
-      if (entry.handle_known) begin
-        if (data[127:96] != entry.handle) begin
-          return $sformatf("portal %0d descriptor %0d carries handle %08h, expected %08h from pool %0d",
-                           core, entry.index, data[127:96], entry.handle, entry.pool);
-        end
-        return "";
+      if (entry.ordered) begin
+        return ordered_handle(core, entry, data[127:96]);
       end
       for (int i = stack[entry.pool].size() - 1; i >= 0; i--) begin
         if (stack[entry.pool][i].handle == data[127:96]) begin
@@ -705,21 +779,79 @@ package bpm_model_pkg;
                        core, data[127:96], entry.pool);
     endfunction
 
-    // Maybes left when a portal reads empty were discarded
-    function string resolve_maybes();
+    // An ordered descriptor took the top of its pool in its turn. Handles
+    // released after it was accepted may have come later, and releases from
+    // the two directions close together may lie in either order. Each
+    // ordered descriptor of the pool still unseen may have taken one handle
+    // above it.
+    function string ordered_handle(int core, descriptor_t entry, logic [31:0] handle);
+      int pool;
+      int found;
+      int earlier;
+      int blocking;
+      pool = entry.pool;
+      frontend_ordered[pool]--;
+      earlier = 0;
       for (int c = 0; c < PORTALS; c++) begin
-        for (int k = portal[c].size() - 1; k >= 0; k--) begin
-          if (portal[c][k].state == DESC_MAYBE) begin
-            discard_maybe(c, k);
-            portal[c].delete(k);
+        foreach (portal[c][k]) begin
+          if (portal[c][k].pool == pool && portal[c][k].ordered && portal[c][k].index < entry.index) begin
+            earlier++;
           end
         end
       end
-      if (maybe_enqueued_max >= maybe_discarded_min) begin
-        return $sformatf("descriptor %0d was enqueued after descriptor %0d was discarded",
-                         maybe_enqueued_max, maybe_discarded_min);
+      found = -1;
+      for (int i = stack[pool].size() - 1; i >= 0; i--) begin
+        if (stack[pool][i].handle == handle) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) begin
+        return $sformatf("portal %0d descriptor %0d carries handle %08h, which pool %0d does not hold",
+                         core, entry.index, handle, pool);
+      end
+      blocking = 0;
+      for (int i = found + 1; i < stack[pool].size(); i++) begin
+        pool_entry_t above;
+        bit          maybe_below;
+        bit          maybe_absent;
+        above        = stack[pool][i];
+        maybe_absent = above.settle > entry.accepted;
+        maybe_below  = above.direction != stack[pool][found].direction &&
+                       above.arrival < stack[pool][found].settle;
+        if (!maybe_absent && !maybe_below) begin
+          blocking++;
+        end
+      end
+      stack[pool].delete(found);
+      if (blocking > earlier) begin
+        return $sformatf("portal %0d descriptor %0d carries handle %08h of pool %0d below %0d later releases (stack order)",
+                         core, entry.index, handle, pool, blocking - earlier);
       end
       return "";
+    endfunction
+
+    // Maybes left when a portal reads empty were discarded. Those of one
+    // ingress reset that were enqueued come before those that were not.
+    function string resolve_maybes(longint now);
+      string message;
+      message = "";
+      for (int c = 0; c < PORTALS; c++) begin
+        for (int k = portal[c].size() - 1; k >= 0; k--) begin
+          if (portal[c][k].state == DESC_MAYBE) begin
+            discard_maybe(c, k, now);
+          end
+        end
+      end
+      foreach (maybe_enqueued_max[group]) begin
+        if (maybe_discarded_min.exists(group) && maybe_enqueued_max[group] >= maybe_discarded_min[group]) begin
+          message = $sformatf("descriptor %0d was enqueued after descriptor %0d was discarded",
+                              maybe_enqueued_max[group], maybe_discarded_min[group]);
+        end
+      end
+      maybe_enqueued_max.delete();
+      maybe_discarded_min.delete();
+      return message;
     endfunction
 
     // ---------------------------------------------------------- configuration
@@ -781,18 +913,9 @@ package bpm_model_pkg;
         index = address - POOL_THRESHOLD;
         low   = {17'h0, 7'(threshold_high[index]), 1'b0, 7'(threshold_low[index])};
       end else if (address < POOL_FREE_COUNT + POOLS) begin
-        int maybe_handles;
-        index         = address - POOL_FREE_COUNT;
-        maybe_handles = 0;
-        for (int c = 0; c < PORTALS; c++) begin
-          foreach (portal[c][k]) begin
-            if (portal[c][k].state == DESC_MAYBE && portal[c][k].pool == index) begin
-              maybe_handles++;
-            end
-          end
-        end
-        low  = free_count(index);
-        high = free_count(index) + maybe_handles;
+        index = address - POOL_FREE_COUNT;
+        low   = free_count(index) - frontend_undecided[index];
+        high  = free_count(index) + maybe_handles(index);
         return;
       end else if (address >= FLOW_ENTRY && address < FLOW_ENTRY + FLOWS) begin
         index = address - FLOW_ENTRY;

@@ -500,7 +500,7 @@ module bpm_tile_tb;
       end
       drive_output_credits();
       drive_inputs();
-      model.frontend_tick(edge_count);
+      check_model(model.frontend_tick(edge_count));
     end
   end
 
@@ -1029,7 +1029,7 @@ module bpm_tile_tb;
     beats_since_reset = 0;
     ingress_queue.delete();
     ingress_beat_built = 1'b0;
-    model.reset_ingress();
+    check_model(model.reset_ingress(edge_count));
     repeat (4) @(posedge ingress_clk);
     ingress_queue.push_back(first_flow);
     repeat (hold_edges - 4) @(posedge ingress_clk);
@@ -1246,7 +1246,7 @@ module bpm_tile_tb;
           end
         end
       end
-      check_model(model.resolve_maybes());
+      check_model(model.resolve_maybes(edge_count));
       drain();
     end
     -> dequeue_all_done;
@@ -1796,7 +1796,9 @@ module bpm_tile_tb;
     end
     ring_background(30);
     ingress_reset_at(128, 8'h25);
-    drain();
+
+    // Descriptors held behind full portal 1 drain once it empties
+    dequeue_many(1, PORTAL_DEPTH);
 
     // Nothing but the FIFO changed
     dequeue_all();
@@ -1884,6 +1886,9 @@ module bpm_tile_tb;
     begin
       core_reset(12, stops, stop_id);
       wait_credits();
+
+      // Before any drop, status_error shows the strap error alone
+      check_quiet();
       for (int d = 0; d < 2; d++) begin
         for (int kind = 0; kind < 16; kind++) begin
           send_bad(d, 4'(kind), stop_id, (stop_id + 1) % 16);
@@ -2204,6 +2209,250 @@ module bpm_tile_tb;
     check_registers();
   endtask
 
+  // ========================================================= pool sequences
+  // A sequence of acquires ('A'), releases ('R') and idle slots ('-') on one
+  // pool, sent back to back from one direction after the pool is filled with
+  // the given number of handles. With traffic, the other direction releases
+  // to the other pools of the bank meanwhile and acquires as many back, so
+  // that fills and spills of the pool meet a busy SRAM.
+  localparam int SEQUENCE_DIRECTION = 0;
+  localparam int TRAFFIC_POOLS      = 3;
+  localparam int TRAFFIC_TAIL       = 6;
+
+  event        pool_sequence_start;
+  event        pool_sequence_done;
+  int          pool_sequence_pool;
+  int          pool_sequence_fill;
+  string       pool_sequence_pattern;
+  bit          pool_sequence_traffic;
+  longint      sequence_serial;
+
+  task automatic pool_sequence(int pool, int fill, string pattern, bit traffic);
+    pool_sequence_pool    = pool;
+    pool_sequence_fill    = fill;
+    pool_sequence_pattern = pattern;
+    pool_sequence_traffic = traffic;
+    -> pool_sequence_start;
+    @(pool_sequence_done);
+  endtask
+
+  // Traffic pools are the ones below the pool in its bank. The bank
+  // scheduler's round robin then serves them ahead of the last pool of the
+  // bank in most cycles where both ask.
+  function automatic int traffic_pool(int pool, int k);
+    return (pool / 8) * 8 + (pool % 8 + 7 - k % TRAFFIC_POOLS) % 8;
+  endfunction
+
+  always @(pool_sequence_start) begin : pool_sequence_procedure
+    int          pool;
+    int          fill;
+    string       pattern;
+    bit          traffic;
+    logic [31:0] base;
+    logic [31:0] stack [$];
+    logic [31:0] released [$];
+    longint      ids [$];
+    longint      id;
+    logic [31:0] data;
+    int          applied;
+    int          found;
+    int          count;
+    pool    = pool_sequence_pool;
+    fill    = pool_sequence_fill;
+    pattern = pool_sequence_pattern;
+    traffic = pool_sequence_traffic;
+    base    = 32'h7000_0000 + 32'(sequence_serial << 8);
+    sequence_serial++;
+    stack.delete();
+    released.delete();
+    ids.delete();
+
+    // Empty the pool, then fill it from one direction so that its stack
+    // order is known
+    count = model.free_count(pool);
+    for (int i = 0; i < count; i++) begin
+      id = push_request(SEQUENCE_DIRECTION, ACQUIRE, pool, 0);
+    end
+    drain(16);
+    for (int i = 0; i < fill; i++) begin
+      release_handle(SEQUENCE_DIRECTION, pool, base + i);
+      stack.push_back(base + i);
+    end
+    drain(16);
+
+    // The sequence, and the bank traffic around it
+    send_hold[0] = 1'b1;
+    send_hold[1] = 1'b1;
+    foreach (pattern[i]) begin
+      case (pattern[i])
+        "A": id = push_request(SEQUENCE_DIRECTION, ACQUIRE, pool, 0);
+        "R": begin
+          id = push_request(SEQUENCE_DIRECTION, RELEASE, pool, base + 8'h80 + i);
+          released.push_back(base + 8'h80 + i);
+        end
+        default: id = push_request(SEQUENCE_DIRECTION, CONFIG_READ, TILE_INFO, 0);
+      endcase
+      ids.push_back(id);
+    end
+
+    // Releases spill on the traffic pools while the sequence runs, and as
+    // many acquires fill them again afterwards
+    if (traffic) begin
+      for (int k = 0; k < pattern.len() + TRAFFIC_TAIL; k++) begin
+        release_handle(1 - SEQUENCE_DIRECTION, traffic_pool(pool, k), base + 8'hC0 + k);
+      end
+      for (int k = 0; k < pattern.len() + TRAFFIC_TAIL; k++) begin
+        id = push_request(1 - SEQUENCE_DIRECTION, ACQUIRE, traffic_pool(pool, k), 0);
+      end
+    end
+    @(negedge core_clk);
+    send_hold[0] = 1'b0;
+    send_hold[1] = 1'b0;
+    drain(16);
+
+    // Each acquire takes the top after the releases that reached the pool
+    // before it. Releases of one direction land in order, and a release sent
+    // after an acquire may pass it while the acquire waits (section 2.4).
+    applied = 0;
+    foreach (pattern[i]) begin
+      if (pattern[i] != "A" || !request_done(ids[i])) begin
+        continue;
+      end
+      if (!acquire_success[ids[i]]) begin
+        if (stack.size() > 0) begin
+          fail($sformatf("pool %0d sequence %s, fill %0d: acquire %0d failed with %0d handles held",
+                         pool, pattern, fill, i, stack.size()));
+        end
+        continue;
+      end
+      data = result_data[ids[i]];
+      if (stack.size() > 0 && stack[$] == data) begin
+        void'(stack.pop_back());
+        continue;
+      end
+      found = -1;
+      for (int j = applied; j < released.size(); j++) begin
+        if (released[j] == data) begin
+          found = j;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("pool %0d sequence %s, fill %0d: acquire %0d returned %08h, expected %08h or a later release",
+                       pool, pattern, fill, i, data, stack.size() > 0 ? stack[$] : 32'h0));
+        continue;
+      end
+      while (applied < found) begin
+        stack.push_back(released[applied]);
+        applied++;
+      end
+      applied++;
+    end
+    while (applied < released.size()) begin
+      stack.push_back(released[applied]);
+      applied++;
+    end
+    config_read(SEQUENCE_DIRECTION, POOL_FREE_COUNT + 16'(pool), data);
+
+    // The rest come back last in first out, then the pool is empty
+    ids.delete();
+    count = stack.size();
+    send_hold[SEQUENCE_DIRECTION] = 1'b1;
+    for (int i = 0; i <= count; i++) begin
+      ids.push_back(push_request(SEQUENCE_DIRECTION, ACQUIRE, pool, 0));
+    end
+    @(negedge core_clk);
+    send_hold[SEQUENCE_DIRECTION] = 1'b0;
+    drain(16);
+    foreach (ids[i]) begin
+      if (!request_done(ids[i])) begin
+        continue;
+      end
+      if (i == count) begin
+        if (acquire_success[ids[i]]) begin
+          fail($sformatf("pool %0d sequence %s, fill %0d: acquire on the emptied pool returned %08h",
+                         pool, pattern, fill, result_data[ids[i]]));
+        end
+      end else if (!acquire_success[ids[i]] || result_data[ids[i]] != stack[count - 1 - i]) begin
+        fail($sformatf("pool %0d sequence %s, fill %0d: acquire %0d after it returned %0b %08h, expected %08h",
+                       pool, pattern, fill, i, acquire_success[ids[i]], result_data[ids[i]],
+                       stack[count - 1 - i]));
+      end
+    end
+    check_quiet();
+    -> pool_sequence_done;
+  end
+
+  // The cases come from the pool pipeline model. At the planned cache sizes
+  // the SRAM is free at the critical cycle; at larger ones it is busy with
+  // another pool of the bank, which the traffic runs cover.
+  // With traffic, idle slots ahead of the sequence move it against the
+  // traffic's SRAM accesses.
+  task automatic pool_pipeline_cases(int pool);
+    int cached;
+    cached = model.cached_handles;
+    for (int i = 0; i < TRAFFIC_POOLS; i++) begin
+      top_up(traffic_pool(pool, i), cached + 5, 32'h7F00_0000 + (i << 16));
+    end
+    for (int lead = 0; lead < 4; lead++) begin
+      string head;
+      bit    traffic;
+      traffic = lead > 0;
+      head    = lead == 2 ? "-" : lead == 3 ? "--" : "";
+
+      // Release while a fill of the pool is in flight
+      for (int fill = cached + 1; fill <= cached + 4; fill++) begin
+        string pattern;
+        pattern = head;
+        for (int acquires = 1; acquires <= 5; acquires++) begin
+          pattern = {pattern, "A"};
+          pool_sequence(pool, fill, {pattern, "RR"}, traffic);
+        end
+      end
+
+      // Acquire while the last SRAM word is in flight
+      for (int fill = cached + 1; fill <= cached + 3; fill++) begin
+        string pattern;
+        pattern = head;
+        for (int i = 0; i <= fill; i++) begin
+          pattern = {pattern, "A"};
+        end
+        pool_sequence(pool, fill, pattern, traffic);
+      end
+
+      // Fill started at the fill mark, releases at its start and landing
+      for (int fill = cached / 2 + 2; fill <= cached + 2; fill++) begin
+        pool_sequence(pool, fill, {head, "A-RR"}, traffic);
+        pool_sequence(pool, fill, {head, "AR-R"}, traffic);
+        pool_sequence(pool, fill, {head, "ARAR"}, traffic);
+      end
+    end
+    check_registers();
+  endtask
+
+  // Each pool has its own cache logic, so every pool runs the cases once,
+  // with traffic on three other pools of its bank
+  localparam string SWEEP_PATTERN = "A--A-R--AARR--ARAR--A-RR--AAAAAA--RRRRRR--AAA-R-R--AR-A-";
+
+  task automatic pool_sweep();
+    int cached;
+    cached = model.cached_handles;
+    for (int p = 0; p < POOLS; p++) begin
+      for (int i = model.free_count(p); i < cached + 5; i++) begin
+        release_handle(i % 2, p, 32'h7E00_0000 + (p << 12) + i);
+      end
+    end
+    drain(16);
+    for (int p = 0; p < POOLS; p++) begin
+      pool_sequence(p, cached + 2 + p % 2, SWEEP_PATTERN, 1'b1);
+      for (int i = 0; i < cached + 5; i++) begin
+        release_handle(i % 2, p, 32'h7D00_0000 + (p << 12) + i);
+      end
+      drain(16);
+    end
+    check_registers();
+  endtask
+
   // ============================================================= pool limits
   task automatic test_pool_limits();
     bit          success;
@@ -2303,6 +2552,10 @@ module bpm_tile_tb;
     end
     drain();
     check_registers();
+
+    // Fills and spills met by releases and acquires of the same pool
+    pool_pipeline_cases(23);
+    pool_sweep();
   endtask
 
   // =============================================================== front end
@@ -2317,14 +2570,21 @@ module bpm_tile_tb;
       fill_pools(8 + c, 8 + c, 40, 32'h0800_0000 + (c << 16));
     end
     write_flow(0, 8'h5F, 30, 3);
+    fill_pools(20, 23, 8, 32'h2000_5000);
 
-    // Misses, failed acquires and hits in one stream
+    // Misses, failed acquires and hits in one stream, while ring acquires on
+    // other pools compete with the front end's for the pool pipeline
     for (int i = 0; i < 120; i++) begin
       case (i % 10)
         3: send_descriptor(8'hEE);
         7: send_descriptor(8'h5F);
         default: send_descriptor(8'h50 + $urandom_range(7, 0));
       endcase
+    end
+    for (int i = 0; i < 80; i++) begin
+      id = push_request(i % 2, ACQUIRE, 20 + i % 4, 0);
+      release_handle(1 - i % 2, 20 + i % 4, 32'h2000_6000 + i);
+      wait_edges($urandom_range(4, 1));
     end
     drain();
     check_registers();
@@ -2347,7 +2607,7 @@ module bpm_tile_tb;
     end
     wait_edges(400);
     stalled = beats_since_reset;
-    if (stalled < PORTAL_DEPTH || stalled > PORTAL_DEPTH + 6) begin
+    if (stalled < PORTAL_DEPTH || stalled > PORTAL_DEPTH + FRONTEND_HELD) begin
       fail($sformatf("%0d beats taken behind a full portal, expected the FIFO's 64 and a few in flight", stalled));
     end
     if (ingress_tready !== 1'b0) begin
@@ -2358,8 +2618,9 @@ module bpm_tile_tb;
       fail("beats taken while the front end was stalled");
     end
 
-    // Enqueue against dequeue on one portal
-    for (int i = 0; i < 30; i++) begin
+    // Enqueue against dequeue on one portal, until every waiting descriptor
+    // has found room: 64 take a handle and the rest fail on the empty pool
+    for (int i = 0; i < PORTAL_DEPTH; i++) begin
       id = push_request(i % 2, DEQUEUE, 0, 0);
       wait_edges($urandom_range(6, 0));
     end
@@ -2382,6 +2643,7 @@ module bpm_tile_tb;
     edge_count        = 0;
     next_id           = 0;
     descriptor_serial = 0;
+    sequence_serial   = 0;
     ingress_edge      = 0;
     beats_since_reset = 0;
     fifo_in_reset     = 1'b1;
