@@ -68,7 +68,7 @@ type
 var
   stop : array [stop_t] of stop_state_t;
 
--- ---- helpers
+-- ---- functions
 
 function next_stop(s : stop_t) : stop_t;
 begin

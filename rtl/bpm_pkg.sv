@@ -1,5 +1,5 @@
 // ============================================================================
-// bpm_pkg.sv : shared sizes, flit fields and type codes
+// bpm_pkg.sv : common sizes, flit fields and type codes
 // ============================================================================
 package bpm_pkg;
 

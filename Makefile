@@ -1,0 +1,172 @@
+# ==============================================================================
+# Makefile : bpm_tile build targets
+# ==============================================================================
+
+SHELL   := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+THREADS := 8
+
+export OMP_NUM_THREADS := $(THREADS)
+
+.PHONY: all
+all: place
+
+# ---- sources
+RTL ?= rtl/bpm_pkg.sv \
+       $(sort $(wildcard rtl/lib/*.sv)) \
+       $(filter-out rtl/bpm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+SDC = constraints/func.sdc constraints/shift.sdc
+
+# ==============================================================================
+# ---- implementation flow
+# ==============================================================================
+# Stages run through OpenROAD-flow-scripts. A stage is redone when the content
+# of its inputs changes: each *.inputs file holds the hashes of the inputs and
+# is rewritten only when they differ, so that dates in a fresh checkout do not
+# count. The stock do-* targets are used because they skip the date checks.
+
+FLOW_BUILD = build/flow
+PLATFORM   = build/platform/asap7
+STAMPS     = $(FLOW_BUILD)/stamps
+RESULTS    = $(FLOW_BUILD)/results/asap7/bpm_tile/base
+REPORTS    = $(FLOW_BUILD)/reports
+PLACED     = $(FLOW_BUILD)/placed.odb
+
+ORFS_ARGS ?=
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+         PLATFORM_HOME=$(CURDIR)/$(dir $(PLATFORM)) \
+         NUM_CORES=$(THREADS) \
+         VERILOG_FILES="$(abspath $(RTL) flow/blackboxes.sv)" \
+         $(ORFS_ARGS)
+
+OPENROAD = openroad -no_init -threads $(THREADS) -exit
+
+# Inputs of each stage. Settings passed on the command line count as well.
+platform_inputs  = flow/platform.sh $(FLOW_HOME)/platforms/asap7/config.mk
+synth_inputs     = $(RTL) flow/blackboxes.sv flow/synth_keep.tcl constraints/func.sdc flow/config.mk
+floorplan_inputs = flow/config.mk flow/outline.mk flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
+place_inputs     = flow/config.mk flow/scan_stitch.tcl flow/place.tcl
+clock_inputs     = flow/config.mk flow/clock.tcl $(SDC)
+
+# $(call record,FILES): write the target only when the hashes change
+define record
+	@mkdir -p $(@D)
+	@{ echo '$(ORFS_ARGS)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.inputs: FORCE
+	$(call record,$($*_inputs))
+
+# ---- platform
+# A set-up that is gone is generated again, whatever its stamp says.
+ifeq ($(wildcard $(PLATFORM)/config.mk),)
+$(shell rm -f $(STAMPS)/platform.done)
+endif
+
+$(STAMPS)/platform.done: $(STAMPS)/platform.inputs
+	flow/platform.sh $(PLATFORM)
+	touch $@
+
+# ---- synthesis
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs $(STAMPS)/platform.done
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@mkdir -p $(REPORTS)
+	cp $(FLOW_BUILD)/reports/asap7/bpm_tile/base/synth_stat.txt $(REPORTS)/synth_stat.txt
+	RESULTS_DIR=$(RESULTS) $(OPENROAD) flow/report_units.tcl | tee $(REPORTS)/synth_units.txt
+	touch $@
+
+# ---- floorplan, macros, taps and power grid
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs $(STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+# ---- placement
+$(STAMPS)/place.done: $(STAMPS)/place.inputs $(STAMPS)/floorplan.done
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $(PLACED)
+	touch $@
+
+# ---- clock tree
+$(STAMPS)/clock.done: $(STAMPS)/clock.inputs $(STAMPS)/place.done
+	$(ORFS) do-cts CORNERS="slow fast"
+	touch $@
+
+.PHONY: platform synth floorplan place clock
+platform:  $(STAMPS)/platform.done
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+clock:     $(STAMPS)/clock.done
+
+# ---- reports at placement
+# Scripts that need the flow's settings and libraries run through its own
+# environment (make run).
+FLOW_RUN = FLOW_REPORTS=$(CURDIR)/$(REPORTS) $(ORFS) run
+
+.PHONY: place-reports
+place-reports: $(STAMPS)/place.done
+	@mkdir -p $(REPORTS)
+	$(FLOW_RUN) RUN_LOG_NAME_STEM=report_place RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
+	  | tee $(REPORTS)/place_summary.txt
+	PICTURE_DB=$(CURDIR)/$(PLACED) PICTURE_OUT=$(CURDIR)/$(REPORTS)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -threads $(THREADS) flow/picture.tcl > $(REPORTS)/picture.log 2>&1
+
+# ==============================================================================
+# ---- checks
+# ==============================================================================
+
+# Floorplan and scan targets on the placed design
+CHECK_FLOORPLAN = $(FLOW_RUN) RUN_LOG_NAME_STEM=check_floorplan \
+                    RUN_SCRIPT="$(CURDIR)/scripts/check_floorplan.py $(CURDIR)/$(PLACED)"
+
+.PHONY: check-floorplan
+check-floorplan: $(STAMPS)/place.done
+	$(CHECK_FLOORPLAN)
+
+# The bad case must be caught: the check fails on it, or this target fails.
+.PHONY: check-floorplan-test
+check-floorplan-test: $(STAMPS)/place.done
+	@mkdir -p $(REPORTS)
+	@if $(FLOW_RUN) RUN_LOG_NAME_STEM=check_floorplan_bad \
+	      RUN_SCRIPT="$(CURDIR)/scripts/check_floorplan.py $(CURDIR)/$(PLACED) $(CURDIR)/tests/cases/floorplan_bad.tcl" \
+	      > $(REPORTS)/check_floorplan_bad.txt 2>&1; then \
+	  echo "check_floorplan passed the bad floorplan"; exit 1; \
+	fi
+	grep '^FAIL' $(REPORTS)/check_floorplan_bad.txt
+	@echo "bad floorplan detected"
+
+# Constraints of both modes, macros and supplies, as CI holds them
+.PHONY: ci-flow
+ci-flow: $(STAMPS)/place.done
+	for sdc in $(SDC); do \
+	  CHECK_SDC=$(CURDIR)/$$sdc $(FLOW_RUN) RUN_LOG_NAME_STEM=check_flow \
+	    RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl || exit 1; \
+	done
+	$(CHECK_FLOORPLAN)
+
+.PHONY: early
+early: $(STAMPS)/place.done
+	signoff run signoff/bpm_tile.toml --early $(PLACED) --out build/check/early -j $(THREADS)
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_BUILD) $(dir $(PLATFORM))
+
+# ==============================================================================
+# ---- verification and CI
+# ==============================================================================
+include mk/verify.mk
+
+# The test command of the repository: function sign-off, the flow through
+# placement with its checks, and early sign-off on the placed database.
+.PHONY: ci
+ci:
+	scripts/ci.sh
