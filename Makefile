@@ -116,7 +116,7 @@ place-reports: $(STAMPS)/place.done
 	@mkdir -p $(REPORTS)
 	$(FLOW_RUN) RUN_LOG_NAME_STEM=report_place RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl \
 	  | tee $(REPORTS)/place_summary.txt
-	PICTURE_DB=$(CURDIR)/$(PLACED) PICTURE_OUT=$(CURDIR)/$(REPORTS)/place.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_DB=$(CURDIR)/$(PLACED) PICTURE_OUT=$(CURDIR)/$(REPORTS)/place.jpg QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -threads $(THREADS) flow/picture.tcl > $(REPORTS)/picture.log 2>&1
 
 # ==============================================================================

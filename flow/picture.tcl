@@ -16,5 +16,5 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
-save_image -area $area -width 640 $::env(PICTURE_OUT)
+save_image -area $area -width 900 $::env(PICTURE_OUT)
 exit
