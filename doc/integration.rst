@@ -67,7 +67,8 @@ section 2.5).
 ====================
 
 The chip supplies the clocks and resets listed below. The tile divides no
-clock and generates no reset.
+clock and generates no reset. Each reset input must stay low for at least
+two cycles of ``core_clk`` and of ``ingress_clk``, with both clocks running.
 
 .. list-table:: Clocks and resets to supply
    :header-rows: 1

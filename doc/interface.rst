@@ -482,7 +482,10 @@ resource inside the tile.
 =========
 
 Each domain has its own reset input, synchronized inside the tile. No port
-accepts a transfer while the logic behind it is in reset.
+accepts a transfer while the logic behind it is in reset. Each reset input
+must stay low for at least two cycles of ``core_clk`` and two cycles of
+``ingress_clk``, with both clocks running, because the FIFO pointers are
+cleared by the clock edges that fall inside the reset.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1

@@ -2188,8 +2188,63 @@ module bpm_tile_tb;
     check_registers();
     read_flow_table(0, 4);
 
+    // Register reads against dequeues
+    read_dequeue_cases();
+
     // A counter saturates
     counter_saturation();
+  endtask
+
+  // A register read and a dequeue back to back from one direction, in both
+  // orders, then from both directions in the same cycles. The portal runs
+  // dry on the last cases, which are answered empty.
+  localparam int READ_DEQUEUE_PORTAL = 4;
+
+  task automatic read_dequeue_cases();
+    logic [15:0] addresses [4];
+    longint      ids [$];
+    addresses = '{TILE_INFO, POOL_THRESHOLD + 16'd24, PORTAL_COUNT + 16'd5, ENQUEUED_COUNT};
+    write_flow(0, 8'hB4, 24, READ_DEQUEUE_PORTAL);
+    write_flow(1, 8'hB5, 24, 5);
+    fill_pools(24, 24, 20, 32'h2400_0000);
+    for (int i = 0; i < 10; i++) begin
+      send_descriptor(8'hB4);
+      send_descriptor(8'hB5);
+    end
+    drain();
+    for (int both = 0; both < 2; both++) begin
+      for (int order = 0; order < 4; order++) begin
+        ids.delete();
+        send_hold[0] = 1'b1;
+        send_hold[1] = 1'b1;
+        for (int d = 0; d <= both; d++) begin
+          int          direction;
+          bit          read_first;
+          logic [15:0] address;
+          direction  = both ? d : order / 2;
+          read_first = both ? order[d] : order[0];
+          address    = addresses[(order + d) % 4];
+          if (read_first) begin
+            ids.push_back(push_request(direction, CONFIG_READ, address, 0));
+          end
+          ids.push_back(push_request(direction, DEQUEUE, READ_DEQUEUE_PORTAL, 0));
+          if (!read_first) begin
+            ids.push_back(push_request(direction, CONFIG_READ, address, 0));
+          end
+        end
+        @(negedge core_clk);
+        send_hold[0] = 1'b0;
+        send_hold[1] = 1'b0;
+        drain(16);
+        foreach (ids[i]) begin
+          if (!request_done(ids[i])) begin
+            fail($sformatf("read and dequeue case %0d/%0d: request %0d never answered", both, order, i));
+          end
+        end
+      end
+    end
+    check_registers();
+    dequeue_all();
   endtask
 
   task automatic counter_saturation();
@@ -2431,8 +2486,16 @@ module bpm_tile_tb;
   endtask
 
   // Each pool has its own cache logic, so every pool runs the cases once,
-  // with traffic on three other pools of its bank
-  localparam string SWEEP_PATTERN = "A--A-R--AARR--ARAR--A-RR--AAAAAA--RRRRRR--AAA-R-R--AR-A-";
+  // with traffic on three other pools of its bank. The last acquire run
+  // empties the cache while the traffic holds the SRAM, so acquires wait
+  // for a fill.
+  localparam string SWEEP_PATTERN   = {"A--A-R--AARR--ARAR--A-RR--AAAAAA--RRRRRR--AAA-R-R--AR-A-",
+                                       "--RRRRRRRR--AAAAAAAAAAAA"};
+
+  // Without traffic, each acquire run ends as a fill lands under an acquire,
+  // which leaves stale handles below the top. The next fill then lands under
+  // a release in the first run and in an idle cycle in the second.
+  localparam string LANDING_PATTERN = "AAAARR--RR--AAAAR-R";
 
   task automatic pool_sweep();
     int cached;
@@ -2445,6 +2508,7 @@ module bpm_tile_tb;
     drain(16);
     for (int p = 0; p < POOLS; p++) begin
       pool_sequence(p, cached + 2 + p % 2, SWEEP_PATTERN, 1'b1);
+      pool_sequence(p, cached + 2, LANDING_PATTERN, 1'b0);
       for (int i = 0; i < cached + 5; i++) begin
         release_handle(i % 2, p, 32'h7D00_0000 + (p << 12) + i);
       end
@@ -2553,9 +2617,41 @@ module bpm_tile_tb;
     drain();
     check_registers();
 
+    // Releases wait while fills of another pool hold the SRAM
+    spill_wait_cases();
+
     // Fills and spills met by releases and acquires of the same pool
     pool_pipeline_cases(23);
     pool_sweep();
+  endtask
+
+  // One direction releases to a pool while the other acquires from a pool
+  // of the same bank, so spills and fills ask for the SRAM in the same
+  // cycles. A spill that loses the SRAM leaves the cache full, and the next
+  // release waits. The second round moves the acquires by one cycle.
+  localparam int SPILL_WAIT_POOL   = 12;
+  localparam int FILL_TRAFFIC_POOL = 13;
+
+  task automatic spill_wait_cases();
+    longint id;
+    fill_pools(FILL_TRAFFIC_POOL, FILL_TRAFFIC_POOL, 40, 32'h0D00_0000);
+    for (int lead = 0; lead < 2; lead++) begin
+      top_up(SPILL_WAIT_POOL, 4, 32'h0C00_0000 + (lead << 8));
+      send_hold[0] = 1'b1;
+      send_hold[1] = 1'b1;
+      if (lead > 0) begin
+        id = push_request(1, CONFIG_READ, TILE_INFO, 0);
+      end
+      for (int i = 0; i < 12; i++) begin
+        release_handle(0, SPILL_WAIT_POOL, 32'h0C10_0000 + (lead << 8) + i);
+        id = push_request(1, ACQUIRE, FILL_TRAFFIC_POOL, 0);
+      end
+      @(negedge core_clk);
+      send_hold[0] = 1'b0;
+      send_hold[1] = 1'b0;
+      drain(16);
+    end
+    check_registers();
   endtask
 
   // =============================================================== front end
