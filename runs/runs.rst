@@ -1,0 +1,66 @@
+=============
+bpm_tile runs
+=============
+
+1. Run table
+============
+
+Every flow run that decided something is listed below, failed ones too.
+Slack is in func mode at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
+and the 35 ps setup uncertainty, with ideal clocks before the clock tree.
+Area is standard-cell area after placement, macros (6,437 um2) excluded.
+Hold, global-route overflow and DRC stay empty until a run reaches the
+stage that measures them.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 8 14 20 9 9 7 9 7 10 7
+
+   * - Run
+     - Commit
+     - Design
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Area (um2)
+     - DRC
+   * - r01
+     - none
+     - CACHED_HANDLES 8, draft ring units, 224.2 x 172.5 um core
+     - placed
+     - -9.1
+     - -9.1
+     -
+     -
+     - 12,884
+     -
+   * - r02
+     - 9d1152d
+     - CACHED_HANDLES 6, 224.2 x 172.5 um core
+     - placed
+     - 0.0
+     - 0.0
+     -
+     -
+     - 12,414
+     -
+   * - r03
+     - d722b88
+     - CACHED_HANDLES 6, 217.4 x 167.1 um core
+     - placed
+     - 0.0
+     - 0.0
+     -
+     -
+     - 11,369
+     -
+
+2. Records
+==========
+
+* r01 and r02: r01_r02_cache_size.rst (cell count per cached-handle
+  setting, and the outline of the first synthesis).
+* r03: r03_place.rst, with its report excerpts and layout picture in
+  r03_place/.
