@@ -32,7 +32,7 @@ test or run that covers it.
        word.
      - ``memories`` run (a word of each macro rewritten and read back).
        ``workload`` run (portal queue wraps after 64 descriptors).
-     - Planned
+     - Passing: ``memories`` and ``workload`` runs (sign-off bench check)
    * - R2
      - High
      - With one in-order eject register per direction, acquires at the head
@@ -46,8 +46,7 @@ test or run that covers it.
      - ``workload`` run (both burst rates at least 1.0). ``mix`` run,
        checked against the prediction of the specification, section 12.3.
        Rate model ``scripts/request_mix_model.py``.
-     - Rate model run (seed 1, 200,000 cycles): 0.751 and 0.749 with one
-       register, 0.934 and 0.933 with the queues. Testbench runs planned.
+     - Passing: ``workload`` 1.000 and 1.000. ``mix`` 0.941 and 0.899 against the predicted 0.934 and 0.933, above the 0.82 floor. Rate model: 0.751 and 0.749 with one register
    * - R3
      - High
      - If a stop may inject on one free slot, a ring of nine stops with
@@ -59,7 +58,7 @@ test or run that covers it.
      - ``murphi/ring_link.m`` (three stops, two slots per class).
        ``saturate`` run (one direction full of through traffic while the
        tile injects).
-     - Planned
+     - Passing: ring model finds no error as built and deadlocks with injection on one credit. ``saturate`` run passes
    * - R4
      - High
      - With credit counters reset to full at the sender, a neighbour that
@@ -72,7 +71,7 @@ test or run that covers it.
      - ``murphi/ring_link.m`` with stops leaving reset in different cycles.
        ``reset_credit`` run (a request offered during reset leaves on the
        first credit).
-     - Planned
+     - Passing: ring model fails with counters reset to full and passes as built. ``reset_credit`` run passes
    * - R5
      - High
      - Each side of the ingress FIFO was reset by its own domain only.
@@ -87,7 +86,7 @@ test or run that covers it.
      - ``core_reset`` and ``ingress_reset`` runs, each reset alone in mid-traffic
        at pointers 37 and 100 and at the wraps from 63 to 64 and from 127
        to 0, with an access in the first cycle after the reset ends.
-     - Planned
+     - Passing: ``core_reset`` and ``ingress_reset`` runs
    * - R6
      - Medium
      - The valid bit of a flow entry was kept in SRAM, whose contents are
@@ -98,7 +97,7 @@ test or run that covers it.
        only the pool and the core.
      - ``memories`` run (an unwritten flow index right after reset).
        Four-state reset simulation (no unknown control output after reset).
-     - Planned
+     - ``memories`` run passing. Four-state simulation not run yet
    * - R7
      - Medium
      - A response to a stop that does not exist (``src`` strapped to 12 on a
@@ -110,7 +109,7 @@ test or run that covers it.
        dropped, counted and flagged. ``strap_ring_stops`` below 2 is a strap
        error that stops injection.
      - ``misaddressed`` run (bad ``src``, bad ``dst`` and bad strap values).
-     - Planned
+     - Passing: ``misaddressed`` run
    * - R8
      - Medium
      - The size estimate missed that each cached bit costs about three
@@ -122,7 +121,7 @@ test or run that covers it.
        from the first synthesis.
      - Cell count of the first synthesis. Floorplan check on the placed
        design (utilization).
-     - Planned
+     - Open: 73,416 cells at ``CACHED_HANDLES`` = 6 (first synthesis), 6.6 cells per cached flop. Utilization 49.0% at placement (run r03)
    * - R9
      - Medium
      - The 84 um portal SRAMs did not fit a south half of about 75 um, and
@@ -133,7 +132,7 @@ test or run that covers it.
        below 60% density.
      - Floorplan check in CI on the placed design (density, keep-outs,
        macro orientation). Congestion map of the first global route.
-     - Planned
+     - Floorplan check passing, bands at 53.7% at most (run r03). Global route not run yet
    * - R10
      - Low
      - Sign-off requires a buffer at every switching port, and a minimum
@@ -144,4 +143,4 @@ test or run that covers it.
        aside for them.
      - Sign-off checks: port electrical checks, hold at the fast corner and
        port budgets.
-     - Planned
+     - Not run yet (needs the routed design)
