@@ -34,7 +34,7 @@ The figures of the run are listed below.
      - 25.8% (18,025)
    * - Scan chains
      - 16 (15 of 1,006 to 1,007 flops on core_clk, one of 160 on ingress_clk)
-   * - Early sign-off (on the r02 placement)
+   * - Early sign-off
      - PARTIAL, with lock, placement, exceptions, constrained and sdc passing
 
 Utilization is 5 points under the 54% target before the clock tree, hold
