@@ -27,7 +27,7 @@ step() {
 }
 
 # ---- function sign-off, beside the flow
-signoff run signoff/bpm_tile.toml --only lock,design,bench,mutants \
+signoff run signoff/bpm_tile.toml --only lock,design,bench,coverage,mutants \
   --out build/check/function -j 4 > build/check/function.log 2>&1 &
 function_job=$!
 

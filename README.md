@@ -57,7 +57,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the function sign-off (lock, design, bench and mutants), the flow
+It runs the function sign-off (lock, design, bench, coverage and mutants), the flow
 through placement with its own checks (every endpoint constrained, every
 constraint matching, legal macros, connected supplies, the floorplan
 targets), the floorplan check against a bad floorplan, and early sign-off on
