@@ -34,3 +34,53 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only coverage --out $(CHECK_BUILD)/coverage -j $(SIGNOFF_CORES)
+
+# ---- own checks on the netlist, the RTL and the placement
+# Each runs on the flow's newest stage database unless OWNCHECK_DATABASE
+# names one; scan-shift also takes a netlist as SCAN_NETLIST. Each -test
+# target runs the check on its bad case in tests/cases and fails unless
+# the check fails there as it should.
+OWNCHECK           = build/owncheck
+OWNCHECK_DATABASE ?=
+SCAN_NETLIST      ?=
+SCAN_SHIFT         = scripts/scan_shift.py $(if $(OWNCHECK_DATABASE),--database $(OWNCHECK_DATABASE))
+VT_SHARE           = VT_DATABASE=$(OWNCHECK_DATABASE) openroad -no_init -threads 4 -exit scripts/vt_share.tcl
+
+.PHONY: scan-shift scan-shift-test xcheck xcheck-test vt-share vt-share-test
+scan-shift:
+	@mkdir -p $(OWNCHECK)
+	set -o pipefail; $(SCAN_SHIFT) $(SCAN_NETLIST) | tee $(OWNCHECK)/scan_shift.txt
+
+scan-shift-test:
+	@mkdir -p $(OWNCHECK)
+	@if $(SCAN_SHIFT) --case tests/cases/scan_shift_bad.tcl --out $(OWNCHECK)/scan_shift_bad \
+	      > $(OWNCHECK)/scan_shift_bad.txt 2>&1; then \
+	  echo "scan_shift passed the broken chain"; exit 1; \
+	fi
+	grep '^FAIL chain  5 core_clk' $(OWNCHECK)/scan_shift_bad.txt
+	@echo "broken chain detected"
+
+xcheck:
+	@mkdir -p $(OWNCHECK)
+	set -o pipefail; scripts/reset_xcheck.py | tee $(OWNCHECK)/xcheck.txt
+
+xcheck-test:
+	@mkdir -p $(OWNCHECK)
+	@if scripts/reset_xcheck.py --case tests/cases/xcheck_bad.patch --out $(OWNCHECK)/xcheck_bad \
+	      > $(OWNCHECK)/xcheck_bad.txt 2>&1; then \
+	  echo "reset_xcheck passed the unreset register"; exit 1; \
+	fi
+	grep '^FAIL status_error ' $(OWNCHECK)/xcheck_bad.txt
+	@echo "unreset register detected"
+
+vt-share:
+	@mkdir -p $(OWNCHECK)
+	set -o pipefail; $(VT_SHARE) | tee $(OWNCHECK)/vt_share.txt
+
+vt-share-test:
+	@mkdir -p $(OWNCHECK)
+	@if VT_CASE=tests/cases/vt_share_bad.tcl $(VT_SHARE) > $(OWNCHECK)/vt_share_bad.txt 2>&1; then \
+	  echo "vt_share passed the SLVT-heavy placement"; exit 1; \
+	fi
+	grep '^FAIL vt share: SLVT' $(OWNCHECK)/vt_share_bad.txt
+	@echo "SLVT excess detected"

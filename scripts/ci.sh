@@ -36,6 +36,12 @@ step flow          make ci-flow
 step floorplan_bad make check-floorplan-test
 step early         make early
 
+# ---- own checks
+step xcheck        make xcheck
+step xcheck_bad    make xcheck-test
+step vt_share      make vt-share
+step vt_share_bad  make vt-share-test
+
 # ---- function result
 echo "==== function"
 if wait "$function_job"; then
