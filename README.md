@@ -30,7 +30,8 @@ item stands in [signoff/pending](signoff/pending).
 | Standard cells | about 50,000 | 73,416 after synthesis (open) | run r02 |
 | Utilization | 54% | 49.0% at placement (open) | run r03 |
 | SLVT share of instances | at most 35% | 25.8% at placement | run r03 |
-| Scan | 16 chains | 16 stitched (15 on core_clk, 1 on ingress_clk) | run r03 |
+| Scan | 16 chains | 16 stitched (15 on core_clk, 1 on ingress_clk), all 16 shift their pattern through | run r03, `make scan-shift` |
+| Control outputs after reset | never unknown | known from release on, four-state Icarus | `make xcheck` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants check |
 | Hold, slew, IR drop, DRC, LVS, port skew | per the limits | not run | |
@@ -61,7 +62,10 @@ It runs the function sign-off (lock, design, bench, coverage and mutants), the f
 through placement with its own checks (every endpoint constrained, every
 constraint matching, legal macros, connected supplies, the floorplan
 targets), the floorplan check against a bad floorplan, and early sign-off on
-the placed database. It takes about 30 minutes on 12 cores.
+the placed database, and the four-state reset and SLVT share checks. It
+takes about 30 minutes on 12 cores. The four-state check rewrites two RTL
+constructs that Icarus 13 cannot read (a named assignment pattern and one
+indexed loop) in run-time copies, without changing what they do.
 
 Other targets:
 
@@ -72,6 +76,7 @@ Other targets:
 | `make model` | both Murphi models, outside CI |
 | `make bench`, `make mutants`, `make coverage` | single sign-off checks |
 | `make early` | early sign-off on the placed database |
+| `make scan-shift`, `make xcheck`, `make vt-share` | the project's own checks: scan shift through every chain on the placed netlist, four-state reset simulation, SLVT share; each has a `-test` target that shows it fails on its bad case in `tests/cases/` |
 
 Each stage is rerun only when the content of its inputs changes. `build/`
 may be a link to a cache folder.
