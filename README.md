@@ -49,7 +49,8 @@ The project needs these tools, all on the machine's path:
   only `SIGNOFF PASS` is signed off.
 - OpenROAD-flow-scripts in `$FLOW_HOME`, with Yosys (read_slang built in),
   OpenROAD and KLayout.
-- Verilator 5 for the testbench (sign-off builds it).
+- Verilator 5 for the testbench (sign-off builds it), and Icarus Verilog
+  for the scan shift and four-state reset simulations.
 - Rumur, from Debian's `rumur` package, for `make model`.
 
 ## Use
