@@ -44,17 +44,32 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
+# Settings of the clock, route and final stages
+include flow/backend.mk
+
 # Inputs of each stage. Settings passed on the command line count as well.
 platform_inputs  = flow/platform.sh $(FLOW_HOME)/platforms/asap7/config.mk
 synth_inputs     = $(RTL) flow/blackboxes.sv flow/synth_keep.tcl constraints/func.sdc flow/config.mk
 floorplan_inputs = flow/config.mk flow/outline.mk flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
 place_inputs     = flow/config.mk flow/scan_stitch.tcl flow/place.tcl
-clock_inputs     = flow/config.mk flow/clock.tcl $(SDC)
+clock_inputs     = flow/config.mk flow/clock_pre.tcl flow/clock.tcl $(SDC)
+grt_inputs       = flow/config.mk flow/route_post.tcl
+route_inputs     = flow/config.mk
+final_inputs     = flow/config.mk flow/layer_rc.tcl
+gds_inputs       = flow/config.mk
 
-# $(call record,FILES): write the target only when the hashes change
+# Settings of flow/backend.mk count by value, each for its own stages.
+clock_settings   = $(CLOCK_SETTINGS)
+grt_settings     = $(ROUTE_SETTINGS)
+route_settings   = $(ROUTE_SETTINGS)
+final_settings   = $(FINAL_SETTINGS)
+gds_settings     = $(FINAL_SETTINGS)
+
+# $(call record,FILES,SETTINGS): write the target only when the hashes or
+# the settings change
 define record
 	@mkdir -p $(@D)
-	@{ echo '$(ORFS_ARGS)'; sha256sum $(1); } > $@.new
+	@{ echo '$(ORFS_ARGS)'; $(if $(2),printf '%s\n' $(2);) sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
 endef
 
@@ -62,7 +77,7 @@ endef
 FORCE:
 
 $(STAMPS)/%.inputs: FORCE
-	$(call record,$($*_inputs))
+	$(call record,$($*_inputs),$(call settings,$($*_settings)))
 
 # ---- platform
 # A set-up that is gone is generated again, whatever its stamp says.
@@ -96,15 +111,39 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs $(STAMPS)/floorplan.done
 
 # ---- clock tree
 $(STAMPS)/clock.done: $(STAMPS)/clock.inputs $(STAMPS)/place.done
-	$(ORFS) do-cts CORNERS="slow fast"
+	$(ORFS) $(call settings,$(CLOCK_SETTINGS)) do-cts
 	touch $@
 
-.PHONY: platform synth floorplan place clock
+# ---- global route, judged on its own before detailed route
+$(STAMPS)/grt.done: $(STAMPS)/grt.inputs $(STAMPS)/clock.done
+	$(ORFS) $(call settings,$(ROUTE_SETTINGS)) do-5_1_grt
+	touch $@
+
+# ---- detailed route and fill cells
+$(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/grt.done
+	$(ORFS) $(call settings,$(ROUTE_SETTINGS)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# ---- final stage: extraction and reports
+$(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/route.done
+	$(ORFS) $(call settings,$(FINAL_SETTINGS)) do-final
+	touch $@
+
+# ---- layout stream
+$(STAMPS)/gds.done: $(STAMPS)/gds.inputs $(STAMPS)/final.done
+	$(ORFS) $(call settings,$(FINAL_SETTINGS)) do-gds
+	touch $@
+
+.PHONY: platform synth floorplan place clock grt route final gds
 platform:  $(STAMPS)/platform.done
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
 clock:     $(STAMPS)/clock.done
+grt:       $(STAMPS)/grt.done
+route:     $(STAMPS)/route.done
+final:     $(STAMPS)/final.done
+gds:       $(STAMPS)/gds.done
 
 # ---- reports at placement
 # Scripts that need the flow's settings and libraries run through its own
@@ -118,6 +157,22 @@ place-reports: $(STAMPS)/place.done
 	  | tee $(REPORTS)/place_summary.txt
 	PICTURE_DB=$(CURDIR)/$(PLACED) PICTURE_OUT=$(CURDIR)/$(REPORTS)/place.jpg QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -threads $(THREADS) flow/picture.tcl > $(REPORTS)/picture.log 2>&1
+
+# ---- reports from the clock tree on
+# Slack of each stage at both corners (stage_slack.csv; global route adds
+# its own rows), the clock tree's figures, and net capacitance for an RC fit.
+STAGE_REPORT = $(FLOW_RUN) $(call settings,CORNERS) RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl
+
+.PHONY: clock-reports final-reports
+clock-reports: $(STAMPS)/clock.done
+	$(STAGE_REPORT) STAGE=clock RUN_LOG_NAME_STEM=report_stage_clock
+	$(FLOW_RUN) $(call settings,CORNERS) RUN_LOG_NAME_STEM=report_clock \
+	  RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl
+
+final-reports: $(STAMPS)/final.done
+	$(STAGE_REPORT) STAGE=final RUN_LOG_NAME_STEM=report_stage_final
+	$(FLOW_RUN) $(call settings,CORNERS) RUN_LOG_NAME_STEM=report_net_cap \
+	  RUN_SCRIPT=$(CURDIR)/flow/report_net_cap.tcl
 
 # ==============================================================================
 # ---- checks
