@@ -56,6 +56,16 @@ stage that measures them.
      -
      - 11,369
      -
+   * - r04
+     - 860406a
+     - r03 placement, clock stage
+     - clock tree
+     - +0.1
+     - 0.0
+     - -108.5
+     -
+     - 11,369 + 6.2%
+     -
 
 2. Records
 ==========
@@ -64,3 +74,5 @@ stage that measures them.
   setting, and the outline of the first synthesis).
 * r03: r03_place.rst, with its report excerpts and layout picture in
   r03_place/.
+* r04: r04_clock.rst, with the clock tree and stage summaries in
+  r04_clock/.

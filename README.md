@@ -15,7 +15,8 @@ models, constraints, flow library and sign-off configuration.
 ## Status
 
 The tile is placed, not signed off. The RTL, the testbench and the flow
-through placement are complete; the clock tree, routing and the full
+through placement are complete. The first clock-tree run (r04) met setup
+after repair, but its hold repair did not converge, so routing and the full
 sign-off have not run yet. The figures below come from commit d722b88 (run
 r03, placement) and commit 4e4cb39 (testbench and sign-off checks of the
 RTL). Runs are recorded in [runs/runs.rst](runs/runs.rst), and every open
@@ -34,12 +35,14 @@ item stands in [signoff/pending](signoff/pending).
 | Control outputs after reset | never unknown | known from release on, four-state Icarus | `make xcheck` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants check |
-| Hold, slew, IR drop, DRC, LVS, port skew | per the limits | not run | |
+| Ring port registers against the mean clock arrival | within 58.1 ps | 33.9 ps slow, 25.5 ps fast, before repair | run r04 |
+| Hold, fast corner | met | -108.5 ps when repair was stopped (open) | run r04 |
+| Slew, parasitics, IR drop, DRC, LVS | per the limits | not run | |
 
 Closed: the function checks (lock, design, bench, coverage, mutants), the
 protocol models, the throughput and latency goals, and placed timing with
-ideal clocks. Open: the cell count, utilization, and every check from the
-clock tree on. The RTL is not frozen yet.
+ideal clocks. Open: the cell count, utilization, hold after the clock tree,
+and every check from routing on. The RTL is not frozen yet.
 
 ## Tools
 
