@@ -44,6 +44,22 @@ protocol models, the throughput and latency goals, and placed timing with
 ideal clocks. Open: the cell count, utilization, hold after the clock tree,
 and every check from routing on. The RTL is not frozen yet.
 
+## Known weaknesses
+
+- The mix run measures 0.899 releases a cycle against the request mix
+  model's 0.933, and the model does not yet explain the difference.
+- The pool manager's own unit test saw one-cycle stalls in 8 of 1,000
+  random bursts at CACHED_HANDLES 6 (none at 8).
+- Two mutants survive: the reset of one FIFO Gray-pointer synchronizer bit
+  and portal RAM 0's write enable stuck at 1. Neither changes a port for
+  resets of at least two cycles of each clock, which the interface requires.
+- The response queue takes at most one dequeue or configuration response a
+  cycle, which holds because dispatch issues no dequeue while the
+  configuration registers are busy. The config run covers it.
+- The ring port registers are not yet held to the edge strips, and the
+  floorplan stage removes 160 flops as dead logic that have not been
+  identified.
+
 ## Tools
 
 The project needs these tools, all on the machine's path:
