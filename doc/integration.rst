@@ -28,12 +28,15 @@ following.
 
 1. It keeps the bubble rule. It forwards a through flit when it holds one
    credit of the class and injects a flit of its own only when it holds two.
+   It never holds a flit of one class for the credits of the other, and it
+   holds through flits for a flit of its own only for a bounded number of
+   cycles (bpm_tile interface, section 2.3).
 2. Credits are granted by the receiver, one pulse on the credit wire of the
    class for each flit that leaves the input buffer (bpm_tile interface,
    section 2.2). Senders reset their credit counts to zero.
 3. Its input buffer holds five flits per class, and it grants its five
    credits per class, one a cycle, only after its own synchronized reset has
-   ended.
+   ended, and no earlier than its neighbours can count them (see below).
 4. Its credit loop with each neighbour is at most four cycles, counting the
    credit register, the credit input register, the output register and the
    input register. A longer loop lowers the rate of the link.
@@ -49,9 +52,10 @@ The ring is reset as a whole by ``core_rst_n``. Every stop of one ring
 receives the same core reset, asserted together. Each stop synchronizes the
 release itself, so the stops may leave reset in different cycles, which the
 receiver-granted credits allow. A sender still in reset loses the grants it
-receives, and the tile sends its first grant two cycles after its own reset
-ends, so the stops of one ring must leave reset within two cycles of each
-other. A common ``core_rst_n`` through two-flop synchronizers meets this. No stop of a ring may be reset while the
+receives, and the tile sends its first grant 17 cycles after its own reset
+ends, so the synchronized resets of two neighbouring stops must end within
+16 cycles of each other. A common ``core_rst_n`` through synchronizers of
+two or three flops meets this with a wide margin. No stop of a ring may be reset while the
 others run, because the flits in its buffers and the credits it holds would
 be lost.
 

@@ -214,9 +214,11 @@ five flits per class in its input buffer, and a sender resets its credit
 counts to zero.
 
 After its core reset ends, the tile grants five credits per class on
-``cw_in_credit`` and ``ccw_in_credit``, one a cycle, starting within four
-cycles of the rising edge of ``core_rst_n``. It grants no credit while in
-reset. Afterwards it returns one credit each time a flit of that class leaves
+``cw_in_credit`` and ``ccw_in_credit``, one a cycle. The first pulse is
+presented after the nineteenth ``core_clk`` edge after ``core_rst_n`` rises
+(two edges of reset synchronization, 16 cycles of waiting and the credit
+register), so a neighbour whose own reset ends up to 16 cycles later still
+counts every grant. It grants no credit while in reset. Afterwards it returns one credit each time a flit of that class leaves
 its input buffer, whether forwarded, ejected or dropped. A neighbour sends a
 flit only while it holds a credit of the flit's class.
 
@@ -233,10 +235,15 @@ cannot move.
 
 Each output register takes one flit a cycle from three sources, in
 round-robin order: through requests, through responses and the tile's own
-responses. A source without a flit is skipped. When the source whose turn it
-is has a flit but lacks the credits it needs, the output waits for them and
-does not pass the turn, so neither injection nor through traffic can starve
-the other. A through flit that meets no contention goes from the input
+responses. A source without a flit is skipped. A source that has a flit but
+lacks the credits it needs keeps the turn until it sends, and meanwhile the
+next source in turn order that has a flit and its credits is sent, so one
+class never waits for the other's credits. Within the response class, while
+the tile's own response waits for its two credits, through responses are
+held for at most eight cycles in which they could have been sent; then one
+through response is sent ahead of the other sources. Neither injection nor
+through traffic can therefore starve the other, and no set of stops keeping
+these rules can hold each other's responses for good. A through flit that meets no contention goes from the input
 register to the output register in one cycle: a flit sampled on
 ``cw_in_flit`` at edge *n* is presented on ``cw_out_flit`` after edge
 *n* + 1, and the next stop samples it at edge *n* + 2. Through latency is
@@ -308,8 +315,11 @@ requests.
      - Pool holds fewer than 64 handles
      - Handle added to the pool
    * - RELEASE
-     - Pool holds 64 handles
+     - Pool holds 64 handles, and no acquire to the pool is served in the same pipeline cycle
      - Dropped, RELEASE_DROP_COUNT counts it and ERROR_STATUS bit 4 is set
+   * - RELEASE with an ACQUIRE
+     - Both to one pool in one pipeline cycle, whatever the pool holds
+     - The acquire receives the released handle. The pool, its free count and RELEASE_DROP_COUNT are unchanged, even at 64 handles
 
 Each pool is a last-in first-out stack. An acquire returns the handle of the
 latest release to that pool that has not been taken yet. The tile takes
@@ -466,7 +476,7 @@ resource inside the tile.
    * - Requests
      - Outcome
    * - Acquire and release to one pool, in one pipeline cycle
-     - The release is applied first, and the acquire receives the released handle. Seen from the ports, the order of an acquire and a release that arrive together is free.
+     - The release is applied first, and the acquire receives the released handle, also when the pool holds 64 handles: the pair is never dropped and leaves the free count unchanged. Seen from the ports, the order of an acquire and a release that arrive together is free, so an acquire may also return the previous top and the release may then be dropped if the pool was full.
    * - Two directions (or the front end) acquiring from one pool
      - Served one a cycle in round-robin order. When the pool runs out, which of them fails is free.
    * - Enqueue and dequeue on one portal SRAM
@@ -474,7 +484,7 @@ resource inside the tile.
    * - Configuration write of a flow entry against a lookup
      - The write is applied first. A descriptor accepted after the CONFIG_RSP of the write has left the tile sees the new entry. A descriptor already in the tile may see either.
    * - Injection against through traffic
-     - Round-robin turns per output, waiting on credits (section 2.3).
+     - Round-robin turns per output. A source without credits keeps its turn while the other class passes; through responses wait for an own response for at most eight cycles (section 2.3).
    * - Two responses for one output
      - Responses of one kind leave in the order their requests were taken. Acquire responses and other responses take turns.
 

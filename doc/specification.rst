@@ -102,13 +102,19 @@ never sent to a stop that is still in reset, and the stops of one ring may
 leave reset in different cycles. The ring is reset as a whole by
 ``core_rst_n``.
 
-The credit pulses of each class leave the tile from a register. The five
-grants start in the first cycle after the synchronized reset ends, so the
-first pulse leaves at the third core edge after ``core_rst_n`` rises, two
-edges in the reset synchronizer and one in the credit register. A flit that
-leaves the input buffer during the grant cycles takes the pulse of its
-cycle, and the grants still due move one cycle later. No pulse is lost, and
-the pulses stay one a cycle.
+The credit pulses of each class leave the tile from a register. The stops
+of a ring synchronize ``core_rst_n`` each on its own, so their resets end
+in different cycles, and a sender whose credit input register is still in
+reset loses the pulses that reach it for good. The five grants therefore
+start 16 cycles after the synchronized reset ends. The first pulse leaves
+at the nineteenth core edge after ``core_rst_n`` rises: two edges in the
+reset synchronizer, sixteen of waiting and one in the credit register. A
+neighbour whose reset ends up to 16 cycles after the tile's still counts
+every grant, and the bpm_tile integration document, section 2, sets that
+limit for every pair of neighbouring stops. A flit that leaves the input
+buffer during the grant cycles takes the pulse of its cycle, and the grants
+still due move one cycle later. No pulse is lost, and the pulses stay one a
+cycle.
 
 A stop forwards a through flit when it holds one credit of the class and
 injects a flit of its own only when it holds two. This bubble rule keeps
@@ -228,11 +234,46 @@ acquire held up by the pool pipeline never blocks a release behind it.
 Each output register takes one flit a cycle from three sources in
 round-robin order, which are the through requests, the through responses and
 the tile's own responses (bpm_tile interface, section 2.3). The arbiter keeps
-a one-hot turn and picks the first source from the turn that holds a flit.
-When that source has the credits of section 2.2 it sends, and the turn moves
-to the source after it. When it lacks them, the output stays idle and the
-turn moves to that source, so a waiting source keeps its turn until it sends.
-Injection and through traffic therefore cannot starve each other.
+a one-hot turn. The first source from the turn that holds a flit is the
+picked source. When it has the credits of section 2.2 it sends, and the turn
+moves to the source after it. When it lacks them, the turn moves to it and
+stays there until it sends, and in the meantime the first source from the
+turn that holds a flit and its credits sends instead.
+
+One class therefore never waits for the credits of the other. A ring whose
+every stop held its output for a picked source without credits could stop
+for good: with each response buffer holding four flits that travel on and
+one free slot, every stop would wait for two credits to inject its own
+response, and the through responses, which need one, would wait behind it.
+The same rule would let a through request without credits hold back the
+responses that free the request class.
+
+Inside the response class, an own response that waits for its two credits
+would be starved if through responses took each credit as it returned. While
+the own response is the picked source and lacks its credits, through
+responses are therefore held, so that the credits gather. A counter of the
+cycles in which a through response was held in that way, cleared whenever a
+response of either source is sent, bounds the hold. When it reaches eight, the
+next through response that has its credit is sent ahead of every other
+source, the counter is cleared, and the own response keeps the turn. Through
+requests are never held for an own response.
+
+.. list-table:: Output arbitration
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Picked source
+     - Sent in the cycle
+   * - Has its credits
+     - The picked source; the turn moves to the source after it
+   * - Through request without a credit
+     - The first of the through responses and the own response, in turn order, that has its credits
+   * - Through response without a credit
+     - A through request with a credit (the own response lacks credits too)
+   * - Own response without two credits, hold count below 8
+     - A through request with a credit; through responses are held and counted
+   * - Own response without two credits, hold count 8
+     - A through response with a credit, ahead of a through request; otherwise a through request with a credit
 
 2.6 Through path
 ----------------
@@ -411,7 +452,7 @@ select, with no arithmetic in the path.
      - Acquire answered with success 0 and handle 0
    * - full
      - Free count = 64
-     - Release dropped and counted
+     - Release dropped and counted, unless an acquire to the pool is served in the same cycle
    * - fill due
      - cached + 2 landing <= fill mark and words > 0
      - Fill request to the bank scheduler
@@ -419,10 +460,12 @@ select, with no arithmetic in the path.
      - cached >= spill mark
      - Spill request to the bank scheduler
 
-An acquire and a release to one pool in the same cycle leave the cache as it
-is, and the acquire receives the released handle. A release to a full pool is
-dropped before the acquire is served, so an acquire to that pool in the same
-cycle takes the top of the stack. The outcomes seen at the ports are given in
+An acquire and a release to one pool in the same cycle push first and then
+pop: they leave the cache as it is, and the acquire receives the released
+handle. The pair needs no room, so this holds for a full pool too, and the
+free count and RELEASE_DROP_COUNT do not change. A release to a full pool
+is dropped and counted only when no acquire to that pool is served in the
+same cycle. The outcomes seen at the ports are given in
 the bpm_tile interface, sections 3.1 and 5.
 
 3.3 Fill and spill

@@ -66,8 +66,11 @@ module pool_manager
   assign release_ready = (release_target & blocked) == '0;
 
   // --------------------------------------------------------- push and pop
-  // A release to a full pool is dropped before the acquire is served, so an
-  // acquire to the same pool then takes the top of the stack.
+  // A release and an acquire to the same pool in one cycle push first and
+  // then pop, so the acquire receives the released handle. The pair needs
+  // no room, so the release is kept even when the pool is full. A release
+  // to a full pool without such an acquire is dropped and counted.
+  logic [POOLS-1:0] paired;
   logic [POOLS-1:0] push;
   logic [POOLS-1:0] pop;
   logic             acquire_fire;
@@ -78,7 +81,8 @@ module pool_manager
   assign acquire_fire = acquire_valid & acquire_ready;
   assign release_fire = release_valid & release_ready;
 
-  assign push    = {POOLS{release_valid}} & release_target & ~blocked & ~full;
+  assign paired  = {POOLS{acquire_valid & release_valid}} & acquire_target & release_target & ~stalled;
+  assign push    = {POOLS{release_valid}} & release_target & ~blocked & (~full | paired);
   assign pop     = {POOLS{acquire_valid}} & acquire_target & ~stalled & (~empty | push);
   assign bypass  = (push & pop) != '0;
   assign success = pop != '0;
@@ -102,7 +106,7 @@ module pool_manager
       release_dropped   <= 1'b0;
     end else begin
       response_valid    <= acquire_fire;
-      release_dropped   <= release_fire & ((release_target & full) != '0);
+      release_dropped   <= release_fire & ((release_target & full & ~paired) != '0);
       if (acquire_fire) begin
         response_frontend <= acquire_frontend;
         response_success  <= success;

@@ -236,10 +236,26 @@ module ring_direction
   assign eject_other_valid   = ~other_empty;
 
   // -------------------------------------------------------- credit return
-  // After reset each class grants its five slots one a cycle. A flit that
-  // leaves during those cycles takes that cycle's pulse, and the grant moves
+  // Each class grants its five slots one a cycle, starting START_WAIT
+  // cycles after reset ends, so that a neighbour whose reset ends up to
+  // that many cycles later still counts every grant. A flit that leaves
+  // during the grant cycles takes that cycle's pulse, and the grant moves
   // one cycle later, so the pulses stay one a cycle and none is lost.
+  localparam int START_WAIT = 16;
+
+  logic [4:0]      start_wait;
   logic [1:0][2:0] grants_left;
+  logic            granting;
+
+  assign granting = start_wait == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_wait <= 5'(START_WAIT);
+    end else if (!granting) begin
+      start_wait <= start_wait - 5'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -247,8 +263,8 @@ module ring_direction
       in_credit   <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
-        in_credit[c] <= head_leave[c] | (grants_left[c] != '0);
-        if (!head_leave[c] && grants_left[c] != '0) begin
+        in_credit[c] <= head_leave[c] | (granting & (grants_left[c] != '0));
+        if (granting && !head_leave[c] && grants_left[c] != '0) begin
           grants_left[c] <= grants_left[c] - 3'd1;
         end
       end
@@ -306,12 +322,27 @@ module ring_direction
 
   // ------------------------------------------------------- output arbiter
   // Round robin over three sources. The first source from the turn that
-  // holds a flit either sends or, short of credits, keeps the turn and the
-  // output waits. Own flits need two credits (bubble rule).
+  // holds a flit keeps the turn until it sends. While it lacks credits,
+  // the next source from the turn that can send goes instead, so one class
+  // never waits for the other's credits. The one exception is inside the
+  // response class: while an own flit waits for its two credits, through
+  // responses are held so that the credits gather, but only for HOLD_LIMIT
+  // cycles in a row; then one through response passes ahead of the other
+  // sources.
+  localparam int HOLD_LIMIT = 8;
+
   logic [2:0] source_valid;
   logic [2:0] source_credit;
+  logic [2:0] source_ready;
   logic [2:0] pick;
   logic [2:0] turn;
+  logic [2:0] rotate_grant;
+  logic       pick_waits;
+  logic       own_short;
+  logic       hold_through;
+  logic       through_due;
+  logic       through_held;
+  logic [3:0] hold_count;
 
   assign source_valid[SOURCE_REQUEST]   = head_valid[0] & head_action[0][ACTION_THROUGH];
   assign source_valid[SOURCE_RESPONSE]  = head_valid[1] & head_action[1][ACTION_THROUGH];
@@ -330,17 +361,52 @@ module ring_direction
     end
   end
 
-  assign grant        = pick & source_credit;
+  assign pick_waits   = (pick & ~source_credit) != '0;
+  assign own_short    = pick[SOURCE_OWN] & ~source_credit[SOURCE_OWN];
+  assign hold_through = own_short & (hold_count != 4'(HOLD_LIMIT));
+  assign through_due  = own_short & (hold_count == 4'(HOLD_LIMIT));
+
+  assign source_ready[SOURCE_REQUEST]  = source_valid[SOURCE_REQUEST] & source_credit[SOURCE_REQUEST];
+  assign source_ready[SOURCE_RESPONSE] = source_valid[SOURCE_RESPONSE] & source_credit[SOURCE_RESPONSE]
+                                       & ~hold_through;
+  assign source_ready[SOURCE_OWN]      = source_valid[SOURCE_OWN] & source_credit[SOURCE_OWN];
+
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      rotate_grant[s] = source_ready[s] & (turn[s]
+                                         | (turn[(s + 2) % 3] & ~source_ready[(s + 2) % 3])
+                                         | (turn[(s + 1) % 3] & ~source_ready[(s + 1) % 3]
+                                                              & ~source_ready[(s + 2) % 3]));
+    end
+  end
+
+  assign grant = (through_due & source_ready[SOURCE_RESPONSE]) ? 3'b010 : rotate_grant;
+
   assign head_sent    = grant[SOURCE_RESPONSE:SOURCE_REQUEST];
   assign inject_ready = grant[SOURCE_OWN];
 
+  // A source that waits for credits keeps the turn while others pass.
   always_ff @(posedge clk) begin
     if (rst) begin
       turn <= 3'b001;
+    end else if (pick_waits) begin
+      turn <= pick;
     end else if (grant != '0) begin
       turn <= {grant[1:0], grant[2]};
-    end else if (pick != '0) begin
-      turn <= pick;
+    end
+  end
+
+  // Cycles in a row in which a through response that could have been sent
+  // was held for an own flit.
+  assign through_held = hold_through & source_valid[SOURCE_RESPONSE] & source_credit[SOURCE_RESPONSE];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_count <= '0;
+    end else if (grant[SOURCE_OWN] || grant[SOURCE_RESPONSE]) begin
+      hold_count <= '0;
+    end else if (through_held) begin
+      hold_count <= hold_count + 4'd1;
     end
   end
 
