@@ -52,8 +52,9 @@ The ring is reset as a whole by ``core_rst_n``. Every stop of one ring
 receives the same core reset, asserted together. Each stop synchronizes the
 release itself, so the stops may leave reset in different cycles, which the
 receiver-granted credits allow. A sender still in reset loses the grants it
-receives, and the tile sends its first grant 17 cycles after its own reset
-ends, so the synchronized resets of two neighbouring stops must end within
+receives. The tile's synchronized reset ends at the second ``core_clk``
+edge after ``core_rst_n`` rises, and its first grant leaves the credit
+register at the nineteenth, 17 cycles later, so the synchronized resets of two neighbouring stops must end within
 16 cycles of each other. A common ``core_rst_n`` through synchronizers of
 two or three flops meets this with a wide margin. No stop of a ring may be reset while the
 others run, because the flits in its buffers and the credits it holds would

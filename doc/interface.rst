@@ -240,8 +240,10 @@ lacks the credits it needs keeps the turn until it sends, and meanwhile the
 next source in turn order that has a flit and its credits is sent, so one
 class never waits for the other's credits. Within the response class, while
 the tile's own response waits for its two credits, through responses are
-held for at most eight cycles in which they could have been sent; then one
-through response is sent ahead of the other sources. Neither injection nor
+held for exactly eight cycles in which they could have been sent; then one
+through response is sent ahead of the other sources. A through response
+that meets such a wait with its credit at hand therefore leaves on the
+tenth edge after it is sampled, in place of the second. Neither injection nor
 through traffic can therefore starve the other, and no set of stops keeping
 these rules can hold each other's responses for good. A through flit that meets no contention goes from the input
 register to the output register in one cycle: a flit sampled on
@@ -316,7 +318,7 @@ requests.
      - Handle added to the pool
    * - RELEASE
      - Pool holds 64 handles, and no acquire to the pool is served in the same pipeline cycle
-     - Dropped, RELEASE_DROP_COUNT counts it and ERROR_STATUS bit 4 is set
+     - Dropped, RELEASE_DROP_COUNT counts it and ERROR_STATUS bit 4 is set. A release that waits inside the tile can meet an acquire that arrived after it, so the drop is certain only while no acquire to the pool is in the tile.
    * - RELEASE with an ACQUIRE
      - Both to one pool in one pipeline cycle, whatever the pool holds
      - The acquire receives the released handle. The pool, its free count and RELEASE_DROP_COUNT are unchanged, even at 64 handles

@@ -138,6 +138,7 @@ package bpm_model_pkg;
     bit          depleted [POOLS];
     bit          depleted_known [POOLS];
     longint      last_release_settle;
+    bit          pair_expected [POOLS];
 
     // Flow table and portals
     bit          flow_valid [FLOWS];
@@ -177,6 +178,7 @@ package bpm_model_pkg;
         threshold_high[p]      = 16;
         depleted[p]            = 1'b1;
         depleted_known[p]      = 1'b1;
+        pair_expected[p]       = 1'b0;
       end
       for (int i = 0; i < FLOWS; i++) begin
         flow_valid[i] = 1'b0;
@@ -435,7 +437,13 @@ package bpm_model_pkg;
       forget_order(pool);
       busy    = pool_busy(pool, now) || frontend_unknown[pool] + frontend_undecided[pool] > 0;
       dropped = 1'b0;
-      if (stack[pool].size() - frontend_ordered[pool] >= POOL_CAPACITY) begin
+
+      // A release that meets an acquire of its pool in one pipeline cycle
+      // needs no room, so it is kept on a full pool. The acquire may take it
+      // or the previous top.
+      if (pair_expected[pool]) begin
+        pair_expected[pool] = 1'b0;
+      end else if (stack[pool].size() - frontend_ordered[pool] >= POOL_CAPACITY) begin
         if (busy) begin
           return $sformatf("stimulus: release to pool %0d near full while requests overlap", pool);
         end

@@ -11,7 +11,12 @@ module bpm_tile_tb;
   localparam real    INGRESS_PERIOD_NS  = 2.56;
   localparam real    INGRESS_OFFSET_NS  = 0.37;
   localparam int     RESET_ACT_EDGES    = 8;
-  localparam int     CREDIT_START_LIMIT = 5;
+  localparam int     RESET_SYNC_EDGES   = 2;
+  localparam int     CREDIT_START_EDGE  = 19;
+  localparam int     CREDIT_SKEW_LIMIT  = 16;
+  localparam int     HOLD_LIMIT         = 8;
+  localparam int     CREDIT_LOOP_EDGES  = 3;
+  localparam int     THROUGH_EDGES      = 2;
   localparam int     TREADY_LIMIT       = 8;
   localparam int     MAX_PRINTED        = 40;
   localparam int     DRAIN_TIMEOUT      = 6000;
@@ -125,6 +130,7 @@ module bpm_tile_tb;
   int           order_queue [2][2][2][$];
   bit           tag_busy [16][16];
   logic [143:0] through_expected [2][2][$];
+  longint       through_arrival [2][2][$];
   longint       next_id;
   logic [31:0]  result_data [longint];
   bit           result_flag [longint];
@@ -138,6 +144,8 @@ module bpm_tile_tb;
   longint first_send_edge [2];
   bit     send_hold [2];
   int     last_class [2];
+  int     neighbour_delay;
+  longint lost_credits [2][2];
 
   // ---------------------------------------------------- receiver state
   longint granted_total [2][2];
@@ -148,9 +156,18 @@ module bpm_tile_tb;
   int     grant_delay;
   longint return_due [2][2][$];
   int     return_delay [2];
-  bit     return_hold [2];
+  bit     return_hold [2][2];
+  bit     return_cap [2][2];
   longint own_received [2];
   longint through_received [2][2];
+
+  // ---------------------------------------------------------- event logs
+  bit     ring_log_on;
+  longint through_log [2][2][$];
+  longint through_log_latency [2][2][$];
+  longint own_log [2][$];
+  longint pulse_log [2][2][$];
+  longint send_log [2][$];
 
   // ------------------------------------------------------- reset state
   bit     core_in_reset;
@@ -516,17 +533,25 @@ module bpm_tile_tb;
   endfunction
 
   // ---------------------------------------------------- credits from the tile
+  // The sending neighbour leaves its own reset neighbour_delay cycles after
+  // the tile, and the pulses it samples before then are lost.
   function automatic void take_tile_credits();
+    bit counting;
+    counting = edge_count >= core_rise_edge + RESET_SYNC_EDGES + neighbour_delay;
     for (int d = 0; d < 2; d++) begin
       for (int c = 0; c < 2; c++) begin
         if (in_credit[d][c] === 1'b1) begin
-          tx_credit[d][c]++;
+          if (counting) begin
+            tx_credit[d][c]++;
+          end else begin
+            lost_credits[d][c]++;
+          end
           credit_count[d][c]++;
           if (credit_count[d][c] == 1) begin
             first_credit_edge[d][c] = edge_count;
-            if (edge_count - core_rise_edge > CREDIT_START_LIMIT) begin
-              fail($sformatf("input %0d class %0d first credit %0d edges after core reset ended",
-                             d, c, edge_count - core_rise_edge));
+            if (edge_count - core_rise_edge != CREDIT_START_EDGE) begin
+              fail($sformatf("input %0d class %0d first credit %0d edges after core reset ended, expected %0d",
+                             d, c, edge_count - core_rise_edge, CREDIT_START_EDGE));
             end
           end
           if (credit_count[d][c] == RING_SLOTS) begin
@@ -588,6 +613,9 @@ module bpm_tile_tb;
         if (first_send_edge[d] < 0) begin
           first_send_edge[d] = edge_count;
         end
+        if (ring_log_on) begin
+          send_log[d].push_back(edge_count);
+        end
         flit_sent(d, item, edge_count + 1);
       end
     end
@@ -635,6 +663,7 @@ module bpm_tile_tb;
     case (action)
       FLIT_THROUGH: begin
         through_expected[direction][flit_class(flit)].push_back(flit);
+        through_arrival[direction][flit_class(flit)].push_back(arrival);
         return;
       end
       FLIT_EJECT: ;
@@ -703,13 +732,18 @@ module bpm_tile_tb;
     pulse = '0;
     for (int o = 0; o < 2; o++) begin
       for (int c = 0; c < 2; c++) begin
+        // A capped class returns a credit only while the tile holds none
         if (grant_pending[o][c] > 0 && edge_count >= grant_start) begin
           pulse[o][c] = 1'b1;
           grant_pending[o][c]--;
-        end else if (!return_hold[o] && return_due[o][c].size() > 0 &&
-                     return_due[o][c][0] <= edge_count) begin
+        end else if (!return_hold[o][c] && return_due[o][c].size() > 0 &&
+                     return_due[o][c][0] <= edge_count &&
+                     !(return_cap[o][c] && granted_total[o][c] > received_total[o][c])) begin
           pulse[o][c] = 1'b1;
           void'(return_due[o][c].pop_front());
+        end
+        if (ring_log_on && pulse[o][c]) begin
+          pulse_log[o][c].push_back(edge_count);
         end
         granted_total[o][c] += pulse[o][c];
         granted_history[o][c][edge_count % 8] = granted_total[o][c];
@@ -743,6 +777,9 @@ module bpm_tile_tb;
     return_due[o][c].push_back(edge_count + return_delay[o]);
     if (own) begin
       own_received[o]++;
+      if (ring_log_on) begin
+        own_log[o].push_back(edge_count);
+      end
       receive_response(o, flit);
     end else begin
       through_received[o][c]++;
@@ -767,7 +804,12 @@ module bpm_tile_tb;
       fail($sformatf("output %0d class %0d through flit %036h overtook %0d earlier flits",
                      o, c, flit, found));
     end
+    if (ring_log_on) begin
+      through_log[o][c].push_back(edge_count);
+      through_log_latency[o][c].push_back(edge_count - through_arrival[o][c][found]);
+    end
     through_expected[o][c].delete(found);
+    through_arrival[o][c].delete(found);
   endfunction
 
   function automatic void receive_response(int o, logic [143:0] flit);
@@ -943,8 +985,10 @@ module bpm_tile_tb;
       for (int c = 0; c < 2; c++) begin
         send_queue[d][c].delete();
         through_expected[d][c].delete();
+        through_arrival[d][c].delete();
         return_due[d][c].delete();
         tx_credit[d][c]         = 0;
+        lost_credits[d][c]      = 0;
         credit_count[d][c]      = 0;
         first_credit_edge[d][c] = -1;
         granted_total[d][c]     = 0;
@@ -1087,6 +1131,7 @@ module bpm_tile_tb;
           for (int c = 0; c < 2; c++) begin
             send_queue[d][c].delete();
             through_expected[d][c].delete();
+            through_arrival[d][c].delete();
           end
         end
         ingress_queue.delete();
@@ -1599,7 +1644,181 @@ module bpm_tile_tb;
     // The other direction with fast credits
     saturate(1, 200, 150, own_share, request_share, response_share);
     check_registers();
+
+    // One source short of credits against the others
+    arbitration_case(0);
+    arbitration_case(1);
+    check_registers();
   endtask
+
+
+  // ===================================================== output arbitration
+  function automatic void push_through(int direction, int c, int count);
+    for (int i = 0; i < count; i++) begin
+      void'(push_flit(direction, through_flit(c)));
+    end
+  endfunction
+
+  function automatic void clear_ring_log();
+    for (int o = 0; o < 2; o++) begin
+      own_log[o].delete();
+      send_log[o].delete();
+      for (int c = 0; c < 2; c++) begin
+        through_log[o][c].delete();
+        through_log_latency[o][c].delete();
+        pulse_log[o][c].delete();
+      end
+    end
+  endfunction
+
+  function automatic void check_through_latency(int o, int c, int index, longint expected, string situation);
+    if (through_log[o][c].size() <= index) begin
+      fail($sformatf("output %0d class %0d through flit %0d never left (%s)", o, c, index, situation));
+    end else if (through_log_latency[o][c][index] != expected) begin
+      fail($sformatf("output %0d class %0d through flit %0d took %0d edges, expected %0d (%s)", o, c, index,
+                     through_log_latency[o][c][index], expected, situation));
+    end
+  endfunction
+
+  // Each case takes output o short of the credits of one source by holding
+  // the returns of the downstream neighbour. A response source is given one
+  // credit by sending four through responses on its five.
+  localparam int CAPPED_FLITS = 8;
+
+  event arbitration_case_start;
+  event arbitration_case_done;
+  int   arbitration_case_output;
+
+  task automatic arbitration_case(int o);
+    arbitration_case_output = o;
+    -> arbitration_case_start;
+    @(arbitration_case_done);
+  endtask
+
+  always @(arbitration_case_start) begin : arbitration_case_procedure
+    int     o;
+    longint id;
+    longint latency;
+    int     first;
+    o = arbitration_case_output;
+    ring_log_on = 1'b1;
+
+    // Through requests without a credit
+    clear_ring_log();
+    return_hold[o][0] = 1'b1;
+    push_through(o, 0, RING_SLOTS + 3);
+    wait_edges(40);
+    push_through(o, 1, 1);
+    id = push_request(1 - o, CONFIG_READ, TILE_INFO, 0, src_towards(o));
+    wait_edges(60);
+    check_through_latency(o, 1, 0, THROUGH_EDGES, "through requests short of credits");
+    if (!request_done(id)) begin
+      fail($sformatf("output %0d own response held while through requests were short of credits", o));
+    end
+    return_hold[o][0] = 1'b0;
+    drain(16);
+
+    // Through responses without a credit
+    clear_ring_log();
+    return_hold[o][1] = 1'b1;
+    push_through(o, 1, RING_SLOTS + 3);
+    wait_edges(40);
+    push_through(o, 0, 1);
+    wait_edges(20);
+    check_through_latency(o, 0, 0, THROUGH_EDGES, "through responses short of credits");
+    return_hold[o][1] = 1'b0;
+    drain(16);
+
+    // Own response one credit short: through requests pass at once and a
+    // through response after the hold limit
+    clear_ring_log();
+    return_hold[o][1] = 1'b1;
+    push_through(o, 1, RING_SLOTS - 1);
+    id = push_request(1 - o, CONFIG_READ, TILE_INFO, 0, src_towards(o));
+    wait_edges(60);
+    push_through(o, 0, 1);
+    wait_edges(20);
+    push_through(o, 1, 1);
+    wait_edges(40);
+    check_through_latency(o, 0, 0, THROUGH_EDGES, "own response short of credits");
+    check_through_latency(o, 1, RING_SLOTS - 1, THROUGH_EDGES + HOLD_LIMIT, "own response short of credits");
+
+    // The own response keeps the turn and leaves on its second credit,
+    // ahead of the through responses behind it
+    push_through(o, 1, 2);
+    wait_edges(40);
+    first = pulse_log[o][1].size();
+    return_hold[o][1] = 1'b0;
+    wait_edges(40);
+    if (own_log[o].size() != 1 || pulse_log[o][1].size() < first + 2) begin
+      fail($sformatf("output %0d own response did not leave on two returned credits", o));
+    end else begin
+      if (own_log[o][0] != pulse_log[o][1][first + 1] + CREDIT_LOOP_EDGES) begin
+        fail($sformatf("output %0d own response left at edge %0d, second credit driven at edge %0d", o,
+                       own_log[o][0], pulse_log[o][1][first + 1]));
+      end
+      if (through_log[o][1].size() > RING_SLOTS && through_log[o][1][RING_SLOTS] < own_log[o][0]) begin
+        fail($sformatf("output %0d through response passed an own response that had its credits", o));
+      end
+    end
+    drain(16);
+
+    // The neighbour never lets the tile hold two response credits. The own
+    // response waits for good, and the through responses behind it leave
+    // one per hold limit and credit loop.
+    clear_ring_log();
+    return_hold[o][1] = 1'b1;
+    push_through(o, 1, RING_SLOTS - 1);
+    id = push_request(1 - o, CONFIG_READ, TILE_INFO, 0, src_towards(o));
+    wait_edges(60);
+    return_cap[o][1]  = 1'b1;
+    return_hold[o][1] = 1'b0;
+    push_through(o, 1, CAPPED_FLITS);
+    wait_edges(CAPPED_FLITS * (CREDIT_LOOP_EDGES + HOLD_LIMIT) + 40);
+    if (through_log[o][1].size() != RING_SLOTS - 1 + CAPPED_FLITS) begin
+      fail($sformatf("output %0d: %0d of %0d through responses left behind an own response short of credits",
+                     o, through_log[o][1].size() - (RING_SLOTS - 1), CAPPED_FLITS));
+    end else begin
+      check_through_latency(o, 1, RING_SLOTS - 1, THROUGH_EDGES + HOLD_LIMIT, "one response credit at a time");
+      for (int i = RING_SLOTS; i < through_log[o][1].size(); i++) begin
+        if (through_log[o][1][i] - through_log[o][1][i - 1] != CREDIT_LOOP_EDGES + HOLD_LIMIT) begin
+          fail($sformatf("output %0d through responses %0d edges apart with one response credit at a time, expected %0d",
+                         o, through_log[o][1][i] - through_log[o][1][i - 1], CREDIT_LOOP_EDGES + HOLD_LIMIT));
+        end
+      end
+    end
+    return_cap[o][1] = 1'b0;
+    drain(16);
+
+    // The own response becomes ready in the cycle in which a through request
+    // has just passed the turn to the through responses. The through
+    // response offered then is the picked source and is not held.
+    id = push_request(1 - o, CONFIG_READ, TILE_INFO, 0, src_towards(o));
+    wait_done(id);
+    latency = result_latency.exists(id) ? result_latency[id] : 3;
+    drain(16);
+    return_hold[o][1] = 1'b1;
+    push_through(o, 1, RING_SLOTS - 1);
+    wait_edges(30);
+    clear_ring_log();
+    send_hold[0]  = 1'b1;
+    send_hold[1]  = 1'b1;
+    last_class[o] = 1;
+    id = push_request(1 - o, CONFIG_READ, TILE_INFO, 0, src_towards(o));
+    push_through(o, 0, 1);
+    push_through(o, 1, 1);
+    @(negedge core_clk);
+    send_hold[1 - o] = 1'b0;
+    repeat (latency - 3) @(negedge core_clk);
+    send_hold[o] = 1'b0;
+    wait_edges(40);
+    check_through_latency(o, 1, 0, THROUGH_EDGES, "turn at the through responses as the own response arrives");
+    return_hold[o][1] = 1'b0;
+    drain(16);
+    check_quiet();
+    ring_log_on = 1'b0;
+    -> arbitration_case_done;
+  end
 
   // ======================================================= reset and credits
   // A request waits in the bench during reset and leaves on the first credit
@@ -1662,6 +1881,59 @@ module bpm_tile_tb;
     -> reset_with_waiting_flit_done;
   end
 
+
+  // The sending neighbour leaves reset up to the documented skew after the
+  // tile. It must count all five credits of each class, and the tile must
+  // take five flits of a class back to back on them.
+  event credit_skew_case_start;
+  event credit_skew_case_done;
+  int   credit_skew_case_delay;
+
+  task automatic credit_skew_case(int delay);
+    credit_skew_case_delay = delay;
+    -> credit_skew_case_start;
+    @(credit_skew_case_done);
+  endtask
+
+  always @(credit_skew_case_start) begin : credit_skew_case_procedure
+    int delay;
+    delay = credit_skew_case_delay;
+    neighbour_delay = delay;
+    core_reset(12);
+    wait_credits();
+    for (int d = 0; d < 2; d++) begin
+      for (int c = 0; c < 2; c++) begin
+        if (lost_credits[d][c] != 0) begin
+          fail($sformatf("input %0d class %0d: %0d credits reached the neighbour while it was %0d cycles late in reset",
+                         d, c, lost_credits[d][c], delay));
+        end
+      end
+    end
+    neighbour_delay = 0;
+    ring_log_on     = 1'b1;
+    for (int c = 0; c < 2; c++) begin
+      clear_ring_log();
+      send_hold[0] = 1'b1;
+      send_hold[1] = 1'b1;
+      push_through(0, c, RING_SLOTS);
+      push_through(1, c, RING_SLOTS);
+      @(negedge core_clk);
+      send_hold[0] = 1'b0;
+      send_hold[1] = 1'b0;
+      drain(16);
+      for (int d = 0; d < 2; d++) begin
+        if (send_log[d].size() != RING_SLOTS || send_log[d][RING_SLOTS - 1] - send_log[d][0] != RING_SLOTS - 1) begin
+          fail($sformatf("input %0d class %0d: five flits on the first credits were not sent back to back", d, c));
+        end
+      end
+    end
+    ring_log_on = 1'b0;
+    check_quiet();
+    -> credit_skew_case_done;
+  end
+
+  localparam int CREDIT_SKEWS [5] = '{0, 2, 7, 12, CREDIT_SKEW_LIMIT};
+
   task automatic test_reset_credit();
 
     logic [31:0] data;
@@ -1671,10 +1943,16 @@ module bpm_tile_tb;
     reset_with_waiting_flit(0, 12, 1'b1);
     reset_with_waiting_flit(1, 4, 1'b1);
 
+    // Neighbours leaving reset later than the tile
+    foreach (CREDIT_SKEWS[i]) begin
+      credit_skew_case(CREDIT_SKEWS[i]);
+    end
+    startup();
+
     // With returns withheld the tile injects exactly until one credit is left
     for (int o = 0; o < 2; o++) begin
       longint start;
-      return_hold[o] = 1'b1;
+      return_hold[o] = '{1'b1, 1'b1};
       start          = own_received[o];
       for (int i = 0; i < 8; i++) begin
         void'(push_request(1 - o, CONFIG_READ, TILE_INFO, 0, src_towards(o)));
@@ -1684,7 +1962,7 @@ module bpm_tile_tb;
         fail($sformatf("output %0d injected %0d responses on %0d credits, expected %0d", o,
                        own_received[o] - start, RING_SLOTS, RING_SLOTS - 1));
       end
-      return_hold[o] = 1'b0;
+      return_hold[o] = '{1'b0, 1'b0};
       drain();
     end
     check_registers();
@@ -2517,6 +2795,67 @@ module bpm_tile_tb;
     check_registers();
   endtask
 
+
+  // An acquire and a release of a full pool, sent at the same edge on the
+  // two inputs with the tile idle, reach the pool pipeline in one cycle.
+  // One cycle apart they do not: an earlier acquire takes the previous top,
+  // and an earlier release is dropped.
+  event        paired_release_start;
+  event        paired_release_done;
+  int          paired_release_pool;
+  int          paired_release_direction;
+  logic [31:0] paired_release_handle;
+
+  task automatic paired_release(int pool, int acquire_direction, logic [31:0] handle);
+    paired_release_pool      = pool;
+    paired_release_direction = acquire_direction;
+    paired_release_handle    = handle;
+    -> paired_release_start;
+    @(paired_release_done);
+  endtask
+
+  always @(paired_release_start) begin : paired_release_procedure
+    int          pool;
+    int          direction;
+    logic [31:0] handle;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    logic [31:0] free;
+    longint      id;
+    pool      = paired_release_pool;
+    direction = paired_release_direction;
+    handle    = paired_release_handle;
+    top_up(pool, POOL_CAPACITY, 32'h0E00_0000 + (pool << 8));
+    config_read(0, RELEASE_DROP_COUNT, drops_before);
+
+    model.pair_expected[pool] = 1'b1;
+    send_hold[0] = 1'b1;
+    send_hold[1] = 1'b1;
+    id = push_request(direction, ACQUIRE, pool, 0);
+    release_handle(1 - direction, pool, handle);
+    @(negedge core_clk);
+    send_hold[0] = 1'b0;
+    send_hold[1] = 1'b0;
+    drain(16);
+
+    if (!request_done(id) || !acquire_success[id] || result_data[id] != handle) begin
+      fail($sformatf("acquire met by a release to full pool %0d returned %08h, expected the released %08h",
+                     pool, request_done(id) ? result_data[id] : 32'hx, handle));
+    end
+    config_read(1, POOL_FREE_COUNT + 16'(pool), free);
+    config_read(0, RELEASE_DROP_COUNT, drops_after);
+    if (free != POOL_CAPACITY) begin
+      fail($sformatf("pool %0d holds %0d handles after a paired acquire and release, expected %0d",
+                     pool, free, POOL_CAPACITY));
+    end
+    if (drops_after != drops_before) begin
+      fail($sformatf("RELEASE_DROP_COUNT went from %0d to %0d on a paired release to full pool %0d",
+                     drops_before, drops_after, pool));
+    end
+    check_registers();
+    -> paired_release_done;
+  end
+
   // ============================================================= pool limits
   task automatic test_pool_limits();
     bit          success;
@@ -2535,6 +2874,14 @@ module bpm_tile_tb;
     drain();
     check_registers();
     config_write(0, ERROR_STATUS, 32'h10);
+
+    // Acquire and release of a full pool in one pipeline cycle
+    paired_release(14, 0, 32'h0EAA_0001);
+    paired_release(14, 1, 32'h0EAA_0002);
+    for (int i = model.free_count(14); i > 0; i--) begin
+      id[0] = push_request(0, ACQUIRE, 14, 0);
+    end
+    drain();
 
     // Acquire and release of one pool arriving together
     for (int round = 0; round < 6; round++) begin
@@ -2751,12 +3098,15 @@ module bpm_tile_tb;
     core_rise_edge    = 0;
     grant_start       = 0;
     grant_delay       = 3;
+    neighbour_delay   = 0;
+    ring_log_on       = 1'b0;
     use_junk          = 1'b1;
     for (int d = 0; d < 2; d++) begin
       send_hold[d]    = 1'b0;
       last_class[d]   = 0;
       return_delay[d] = 0;
-      return_hold[d]  = 1'b0;
+      return_hold[d]  = '{1'b0, 1'b0};
+      return_cap[d]   = '{1'b0, 1'b0};
     end
 
     model = new();
