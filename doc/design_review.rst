@@ -46,7 +46,7 @@ test or run that covers it.
      - ``workload`` run (both burst rates at least 1.0). ``mix`` run,
        checked against the prediction of the specification, section 12.3.
        Rate model ``scripts/request_mix_model.py``.
-     - Passing: ``workload`` 1.000 and 1.000. ``mix`` 0.941 and 0.899 against the predicted 0.934 and 0.933, above the 0.82 floor. Rate model: 0.751 and 0.749 with one register
+     - Passing: ``workload`` 1.000 and 1.000. ``mix`` 0.907 and 0.925 against the predicted 0.926 and 0.925 (registered full flag), above the 0.82 floor. Rate model: 0.751 and 0.749 with one register
    * - R3
      - High
      - If a stop may inject on one free slot, a ring of nine stops with

@@ -223,9 +223,11 @@ nothing of its own.
 
 A request for the tile moves into the eject queue of its type, and each queue
 is four deep (section 12.2). The request waits at the head of the request
-buffer while its queue is full. A full queue takes a new entry in the cycle
-in which the dispatch takes its head, so a queue that is drained every cycle
-never stalls the buffer. Because the queues are separated by type, an
+buffer while its queue is full. The full flag is decoded from the queue's
+own count register, so a full queue takes no entry even in the cycle in
+which the dispatch takes its head. Taking one then would put the ready of
+the pool pipeline on the path to the clock gates of the class buffers, which
+the clock tree left 410 ps over the period (run r05). Because the queues are separated by type, an
 acquire held up by the pool pipeline never blocks a release behind it.
 
 2.5 Output arbitration
@@ -1243,10 +1245,10 @@ The pool pipeline takes one acquire and one release a cycle from the two
 directions together. While both directions send the same type, each of their
 queues of that type therefore grows by one entry every two cycles, and four
 entries carry such a run for about eight cycles before the request at the
-head of a buffer blocks the types behind it. A full queue takes a new entry
-in the cycle in which the dispatch takes its head (section 2.4), so a queue
-that is drained every cycle never stalls its buffer. The release and other
-queues have the same depth as the acquire queue.
+head of a buffer blocks the types behind it. A full queue takes no new entry
+until its count has fallen (section 2.4), which costs about 0.008 requests a
+cycle in the rate model of section 12.3. The release and other queues have
+the same depth as the acquire queue.
 
 12.3 Request rates
 ------------------
@@ -1294,11 +1296,10 @@ model.
 With each direction's type drawn independently, the prediction is 0.93
 acquires and 0.93 releases a cycle. The rate is below one because both
 directions at times offer the same type together, and the queue of that type
-then fills and holds the head of its buffer. The RTL takes a new entry into
-a full queue in the cycle in which its head leaves (section 2.4), so the
-case of eject queues of four applies, and the case of a registered full flag
-shows the cost of the alternative. With ``--seed 1`` to
-``--seed 10`` the first case lies between 0.930 and 0.938. The workload
+then fills and holds the head of its buffer. The RTL decodes the full flag
+of each queue from its count register (section 2.4), so the case of a
+registered full flag applies, 0.926 acquires and 0.925 releases a cycle.
+With ``--seed 1`` to ``--seed 10`` that case lies between 0.921 and 0.930. The workload
 pattern never offers two acquires or two releases in one cycle, so it runs
 at the full rate that the ``workload`` run of the testbench must measure.
 

@@ -174,11 +174,13 @@ module ring_direction
   logic release_push;
   logic other_push;
 
-  // A full queue takes a flit in the cycle that its head leaves. Without
-  // this a request head waits one more cycle each time the queue fills.
-  assign eject_room[0] = ~acquire_full | eject_acquire_ready;
-  assign eject_room[1] = ~release_full | eject_release_ready;
-  assign eject_room[2] = ~other_full | eject_other_ready;
+  // Room comes from the queue's own count. Letting a full queue take a
+  // flit in the cycle that its head leaves put the pool pipeline's ready on
+  // the path to the class buffers' clock gates, 410 ps over the period once
+  // the clock tree was built.
+  assign eject_room[0] = ~acquire_full;
+  assign eject_room[1] = ~release_full;
+  assign eject_room[2] = ~other_full;
 
   assign acquire_push  = head_valid[0] & head_action[0][ACTION_ACQUIRE] & eject_room[0];
   assign release_push  = head_valid[0] & head_action[0][ACTION_RELEASE] & eject_room[1];

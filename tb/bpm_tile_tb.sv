@@ -23,9 +23,9 @@ module bpm_tile_tb;
   localparam int     QUIET_EDGES        = 48;
   localparam longint WATCHDOG_EDGES     = 150000;
 
-  // Predicted rates with independent request types and eject queues of four
-  localparam real MIX_PREDICTED_ACQUIRES = 0.934;
-  localparam real MIX_PREDICTED_RELEASES = 0.933;
+  // Predicted rates with independent request types and a registered full flag
+  localparam real MIX_PREDICTED_ACQUIRES = 0.926;
+  localparam real MIX_PREDICTED_RELEASES = 0.925;
 
   // ------------------------------------------------------- ports of the DUT
   logic              core_clk;
