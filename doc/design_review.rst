@@ -144,3 +144,63 @@ test or run that covers it.
      - Sign-off checks: port electrical checks, hold at the fast corner and
        port budgets.
      - Not run yet (needs the routed design)
+
+A second reading of the plan, again without running anything, gave the
+cases below. Each was turned into a directed check at the ports, run on the
+design as it then stood, and the design was changed where the check failed.
+
+.. list-table:: Findings of the second reading
+   :header-rows: 1
+   :widths: 5 8 29 24 22 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R11
+     - High
+     - An output that waits on a picked source without credits can hang a
+       ring of stops like this one. With four through responses and one
+       free slot in every response buffer, every stop waits for two
+       credits to inject its own response, and the through responses,
+       which need one, wait behind it for good. A through request without
+       credits likewise held back the responses that free the request
+       class. On three stops every response travels one hop by the shorter
+       way, so the three-stop model could not show it.
+     - A source without credits keeps its turn, but the next source that
+       has its credits sends meanwhile. Through responses wait for an own
+       response for eight held cycles at most (specification, section 2.5).
+       The ring link model covers responses of several hops; its as-built run on four stops has not completed.
+     - ``saturate`` run: one class passing while the other lacks credits,
+       the eight-cycle hold, and eight through responses moving while the
+       tile never holds two response credits. Ring link model variants.
+     - Fixed. The checks fail on the earlier design and pass now
+   * - R12
+     - High
+     - Each stop synchronizes ``core_rst_n`` itself. A tile that granted
+       its credits from the first cycle after its reset lost every pulse
+       that reached a neighbour still in reset. A neighbour two cycles late
+       kept four credits of five, and one five cycles late kept one and
+       could never inject. Releasing both ends together hides it.
+     - Grants start 16 cycles after the tile's reset ends, and the
+       integration notes require neighbouring resets to end within 16
+       cycles of each other (section 2.2).
+     - ``reset_credit`` run: neighbour reset released 0, 2, 7, 12 and 16
+       cycles late, five credits counted per class and direction.
+     - Fixed. The check fails on the earlier design and passes now
+   * - R13
+     - Medium
+     - The plan gives an acquire and a release to one pool in one cycle the
+       released handle, and drops a release to a full pool. On a full pool
+       the two rules disagree. The design dropped the release and gave the
+       acquire the previous top, so a handle was lost although the pair
+       needs no room.
+     - A release paired with an acquire to the same pool is never dropped.
+       The acquire receives the released handle, and the free count and
+       RELEASE_DROP_COUNT do not change (section 3.2, interface section 5).
+     - ``pool_limits`` run: a pool filled to 64, an acquire and a release
+       reaching both inputs at the same edge.
+     - Fixed. The check fails on the earlier design and passes now
+

@@ -1557,31 +1557,39 @@ dequeues alone reach four entries in six cycles.
 
 The ring link and the pool pipeline are modelled in the Murphi language and
 checked with the Rumur model checker. ``murphi/ring_link.m`` covers the
-credits, the bubble rule and the output arbitration over a ring of three
-stops. ``murphi/pool_pipeline.m`` covers the pool pipeline of one SRAM bank
+credits, the bubble rule, the credit start after reset and the output
+arbitration over a ring of three or four stops. ``murphi/pool_pipeline.m`` covers the pool pipeline of one SRAM bank
 cycle by cycle. Both are run by ``make model``, outside CI.
 
 13.1 Ring link model
 --------------------
 
-The model follows one direction of a ring of three stops with two slots
-per class, receiver-granted credits, stops that leave reset in any order,
-the bubble rule, ejection of requests, answers in the response class and the
-round-robin output arbitration that waits on the source whose turn it is.
-Each stop has two requests outstanding at most. A flit that reaches a stop
-in reset or a full buffer is an error. The model checks the properties
-below.
+The model follows one direction of a ring with two slots per class,
+receiver-granted credits, the bubble rule, ejection of requests, answers in
+the response class and the output arbitration of section 2.5. Every stop
+sends its requests a fixed number of stops ahead and answers the requests it
+receives, so answers or requests pass other stops as through flits and meet
+the stop's own flits at its output. A stop's own flits share one source, its
+answer ahead of a new request, and each stop has two requests outstanding at
+most. The hold limit is two held steps. Because the steps are untimed, a
+held step can fall between any two steps of the other stops, so the limit of
+two admits the same orders as the limit of eight. The stops leave reset in
+any order within a skew of two clocks and start to grant two clocks after
+their own reset ends, plus the clock of the credit register, which stands
+for the 16 cycles of section 2.2. A grant that reaches a sender in reset is
+lost, and a flit that reaches a stop in reset or a full buffer is an error.
+The model checks the properties below.
 
-* Ownership. No flit is lost or duplicated, and credits held, owed and in
-  buffers add up to the slots of every link.
-* Order. Flits of one source, destination and class arrive in order.
+* Ownership. No flit is lost or duplicated, and the credits held, owed and
+  in buffers add up to the slots of every link.
+* Order. Answers from one stop to another arrive in request order.
 * Data. Every answer carries the tag of its request.
 * Progress. No state is stuck, and every request is eventually answered
   while stops always accept responses.
 
-The results of the variants are listed below, each from a run on two
-threads. ``make model`` checks the variant as built on four threads in about
-three minutes (2,074,122 states).
+``make model`` checks three stops with every answer passing one stop, on
+four threads in 24 seconds (145,452 states, no error). The runs of the
+variants are listed below, each on two threads.
 
 .. list-table:: Ring link model runs
    :header-rows: 1
@@ -1589,35 +1597,61 @@ three minutes (2,074,122 states).
    * - Variant
      - Result
      - States
-   * - As built (wait on the turn, inject on two credits, counters reset to zero)
+   * - As built, three stops, answers pass one stop
      - No error
-     - 2,074,122
+     - 145,452
+   * - As built, three stops, requests pass one stop
+     - No error
+     - 320,187
+   * - As built, four stops, answers pass two stops, without the progress property
+     - Not completed: stopped at 2,840,000 states with the queue still growing, so no result
+     - Not known
+   * - Wait on the turn, four stops
+     - Deadlock: every stop waits for two credits for its own answer with a through response in its buffer
+     - 4,255,593
+   * - Wait on the turn, three stops
+     - No error
+     - 119,064
+   * - Hold without a bound, three stops
+     - No error
+     - 120,144
+   * - Hold without a bound, four stops
+     - Not run
+     - Not known
    * - Sender counters reset to full
      - Error: a flit reaches a stop still in reset
-     - 6
+     - 12
    * - Injection on one free credit
-     - Deadlock: all request slots hold flits two stops from home
-     - 1,012,784
-   * - Wait on the turn held per class, with a time-out
-     - No error
-     - 2,223,907
+     - No error with requests sent one or two stops ahead
+     - 183,900
+   * - Grants start at once
+     - Error: a grant reaches a sender in reset and credits are lost
+     - 32
+   * - Grants start one clock before the skew ends
+     - Error: credits are lost
+     - 79
 
-Writing the model fixed two points. The first credit is granted two cycles
-after a stop's reset ends, so neighbouring stops must leave reset within two
-cycles of each other (bpm_tile integration notes, section 2). An earlier form of the model, in
-which a stop's own requests and own responses were separate sources of one
-arbiter, deadlocked under the plain wait, because a stop waiting on its own
-request with one credit blocked its own response. The tile injects responses
-only, so its arbiter has a single own source and the plain wait is kept.
+On three stops the wait on the turn cannot deadlock. A stop takes the turn
+for its own answer only after forwarding a through response, and that
+response leaves at the next stop. On four stops, with answers travelling
+three stops, every stop holds one response credit and a through response
+and waits for two credits for its own answer, which is the deadlock of
+section 2.5.
 
-The model leaves out the second direction, cycle timing (a credit returns in
-the step in which its flit leaves), the depth of five, drops, strap errors,
-resets in mid-traffic and the eject and response queues, which it replaces
-by one answer slot per stop. Its two counterexamples are covered at the
-ports by the reset_credit run (no credit during reset, a request offered in
-the first cycle after the first credit, and a response that waits for two
-credits) and the saturate run (no own response sent while the tile holds
-fewer than two credits).
+Three results are missing. The arbitration as built has not been checked on
+four stops, where the old rule deadlocks, because that run did not complete.
+The hold without a bound was not run on four stops. The injection on one free
+credit no longer deadlocks in this model: the earlier model found that
+deadlock only with requests sent to any stop, and that pattern was not run
+again. Until they are settled, the four-stop case rests on the ``saturate``
+run of the testbench, which checks the arbitration at one stop, and on the
+argument of section 2.5.
+
+The model leaves out the second direction and the choice of the shorter
+way, cycle timing (a credit returns in the step in which its flit leaves),
+the depth of five, grants one a cycle (the grants of a class are one step),
+drops, strap errors, resets during traffic and the eject and response
+queues, which it replaces by one answer slot per stop.
 
 13.2 Pool pipeline model
 ------------------------
@@ -1627,22 +1661,26 @@ The model follows one bank cycle by cycle with three pools at
 a pool capacity of six and seven handle tokens. Six handles are the fewest
 that put two words in the SRAM, and the seventh token lets a release meet a
 full pool. The request registers hold a request until it is accepted, and
-the tokens form a scalarset. The model checks the properties below.
+the tokens form a scalarset. An acquire and a release to one pool in the
+same cycle push first and then pop, also on a full pool. The model checks
+the properties below.
 
 * Ownership. Every token is in exactly one place, which is outside the tile,
   in a request or response register, in a cache, in an SRAM word or in a
   fill in flight.
 * Order. The SRAM words, the fill in flight and the cache, read from the
-  bottom, equal a reference stack kept for each pool.
-* Data. Every acquire returns the top of the reference stack, and an acquire
-  fails only on an empty pool.
+  bottom, equal a reference stack kept for each pool, and the free count
+  equals the size of that stack, which never exceeds the capacity.
+* Data. Every acquire returns the top of the reference stack, an acquire
+  fails only on an empty pool, and a release paired with an acquire to the
+  same pool is never dropped.
 * Reservation. cached + 2 landing never exceeds C, and no spill is due while
   a fill of the same pool lands.
-* Progress. In the model, an acquire waits at most four cycles and a release at most three,
-  which rules out deadlock.
+* Progress. In the model, an acquire waits at most four cycles and a release
+  at most three, which rules out deadlock.
 
-Rumur finds no error in 13,476 states, with 625,071 rules fired in about
-35 seconds.
+Rumur finds no error in 13,476 states, with 625,071 rules fired in 17
+seconds on four threads (``make model``).
 
 The rules that the architecture left open were settled by running variants
 of the model. Each variant is listed in the table below with the failure it
@@ -1656,6 +1694,12 @@ showed, the rule chosen and the case of the testbench that now covers it.
      - Failure found
      - Rule chosen
      - Testbench case
+   * - A release to a full pool is dropped before a paired acquire is served
+     - A release paired with an acquire to a full pool is dropped, and the
+       acquire takes the previous top
+     - The pair pushes and pops, and nothing is dropped
+     - ``pool_limits`` run, an acquire and a release reaching both inputs
+       at the same edge on a full pool
    * - A release waits only for a full cache
      - Releases in the cycle a fill starts and in its landing cycle push the
        fill beyond the cache
@@ -1680,12 +1724,14 @@ showed, the rule chosen and the case of the testbench that now covers it.
      - Spill mark three above the fill mark
      - None, the marks are fixed by the formula of section 3.3
 
-The model leaves out the other three banks, which share only the request
-register, and five of the eight pools of a bank. Its pool capacity is six
-instead of 64. The depletion flags, the thresholds, the free count, the
-response fields other than the handle, the arbitration of the acquire
-sources ahead of the pool request register, handles released twice, clock
-gating, reset and the SRAM read timing are not modelled. The marks at
+The paired release is seen only by the data check on paired requests,
+because a dropped handle returns outside and leaves ownership and order
+intact. The model leaves out the other three banks, which share only the
+request register, and five of the eight pools of a bank. Its pool capacity
+is six instead of 64. The depletion flags, the thresholds, the response
+fields other than the handle, the drop counter, the arbitration of the
+acquire sources ahead of the pool request register, handles released twice,
+clock gating, reset and the SRAM read timing are not modelled. The marks at
 ``CACHED_HANDLES`` of 6, 8 and 12, the limit on the entries that take fill
 data, and the decode of a full pool and of the landing entries from the cache
 level are checked by the pool manager unit test and not by the model.

@@ -18,13 +18,18 @@ const
   ACQUIRE_WAIT : POOLS + 1;
   RELEASE_WAIT : POOLS;
 
+  -- PAIRED_KEPT true is the rule as built: a release paired with an acquire
+  -- to the same pool is pushed and popped even when the pool is full. False
+  -- drops every release to a full pool before the acquire is served.
+  PAIRED_KEPT  : true;
+
 type
   pool_t   : 0..POOLS - 1;
   choice_t : 0..POOLS;
   token_t  : scalarset(TOKENS);
   count_t  : 0..CACHE_SIZE;
   words_t  : 0..WORDS;
-  held_t   : 0..CAPACITY;
+  held_t   : 0..CAPACITY + 1;
   wait_t   : 0..ACQUIRE_WAIT;
 
   word_t : record
@@ -37,12 +42,14 @@ type
     cached    : count_t;
     ram       : array [0..WORDS - 1] of word_t;
     words     : words_t;
-    reference : array [0..CAPACITY - 1] of token_t;
+    reference : array [0..CAPACITY] of token_t;
     held      : held_t;
   end;
 
 -- ---- state
 -- reference and held are the ghost stack of each pool, bottom at entry 0.
+-- The ghost takes the push of a paired cycle before its pop, so it has one
+-- entry above the capacity.
 -- fill_data stands for the SRAM read data of a fill that lands at the next
 -- edge. A choice of POOLS means no request.
 var
@@ -273,6 +280,7 @@ ruleset next_token : token_t do
     release_fire : boolean;
     push         : array [pool_t] of boolean;
     pop          : array [pool_t] of boolean;
+    paired       : boolean;
     dropped      : boolean;
     grant        : choice_t;
     candidate    : pool_t;
@@ -281,7 +289,6 @@ ruleset next_token : token_t do
     current      : array [pool_t] of pool_state_t;
     depth        : 0..CACHE_SIZE + 1;
     expected     : token_t;
-    taken        : token_t;
     spill_word   : word_t;
     next_fill    : boolean;
     next_pool    : pool_t;
@@ -297,8 +304,13 @@ ruleset next_token : token_t do
       pop[p]  := false;
     endfor;
 
+    paired := false;
+    if acquire_fire & release_fire then
+      paired := acquire_pool = release_pool;
+    endif;
+
     if release_fire then
-      if free_count(release_pool) = CAPACITY then
+      if free_count(release_pool) = CAPACITY & !(PAIRED_KEPT & paired) then
         dropped := true;
       else
         push[release_pool] := true;
@@ -311,6 +323,12 @@ ruleset next_token : token_t do
       else
         assert pool[acquire_pool].held = 0 "acquire failed on a pool that holds handles";
       endif;
+    endif;
+
+    -- Paired requests
+    if paired then
+      assert !dropped "release paired with an acquire was dropped";
+      assert pop[acquire_pool] "acquire paired with a release failed";
     endif;
 
     -- Bank scheduler
@@ -418,12 +436,7 @@ ruleset next_token : token_t do
         pool[p].held := pool[p].held - 1;
         expected := pool[p].reference[pool[p].held];
         undefine pool[p].reference[pool[p].held];
-        if push[p] then
-          taken := release_token;
-        else
-          taken := current[p].cache[0];
-        endif;
-        assert taken = expected "acquire did not return the top of the stack";
+        assert response_token = expected "acquire did not return the top of the stack";
       endif;
     endfor;
 
@@ -491,6 +504,11 @@ invariant "stack order"
 invariant "cache reservation"
   forall p : pool_t do
     reserved(p) <= CACHE_SIZE
+  endforall;
+
+invariant "pool within capacity"
+  forall p : pool_t do
+    pool[p].held <= CAPACITY & free_count(p) = pool[p].held
   endforall;
 
 invariant "no spill below a landing fill"

@@ -9,13 +9,36 @@ const
   SLOTS             : 2;
   OUTSTANDING       : 2;
 
-  -- Variants. INJECT_CREDITS of 1 breaks the bubble rule and
-  -- SENDER_RESET_FULL resets the sender's credit counts to full; both must
-  -- fail. WAIT_ONLY true is the arbiter as built, which waits on the turn
-  -- with no exception; false adds a per-class hold and a time-out.
+  -- Every stop sends its requests REQUEST_HOPS stops ahead, and its answers
+  -- travel the rest of the ring. With 1, each answer passes STOPS - 2 stops
+  -- as a through response. A value of 0 lets a request go to any stop.
+  REQUEST_HOPS      : 1;
+
+  -- Arbiter rules. PASS is the rule as built: a picked source without
+  -- credits keeps the turn while a ready source sends, and an own flit
+  -- holds the through flits of its class for HOLD_LIMIT held steps.
+  -- PASS_UNBOUNDED holds them for good, and WAIT_ON_TURN stops the output
+  -- for a picked source without credits. Both deadlock on four stops.
+  -- Steps are untimed, so a held step can fall between any two steps of
+  -- the other stops, and a limit of 2 stands for the 8 of the RTL.
+  WAIT_ON_TURN      : 0;
+  PASS              : 1;
+  PASS_UNBOUNDED    : 2;
+
+  ARBITER           : PASS;
+  HOLD_LIMIT        : 2;
+
+  -- INJECT_CREDITS of 1 breaks the bubble rule and SENDER_RESET_FULL resets
+  -- the sender's credit counts to full. Both must fail.
   INJECT_CREDITS    : 2;
   SENDER_RESET_FULL : false;
-  WAIT_ONLY         : true;
+
+  -- Stops leave reset at clock 0 to RESET_SKEW and grant START_WAIT + 1
+  -- clocks later, the extra clock being the credit register. Two clocks
+  -- stand for the 16 cycles of the RTL. A START_WAIT below RESET_SKEW
+  -- must lose credits.
+  RESET_SKEW        : 2;
+  START_WAIT        : 2;
 
   THROUGH_REQUEST   : 0;
   THROUGH_RESPONSE  : 1;
@@ -31,6 +54,9 @@ type
   count_t   : 0 .. SLOTS;
   source_t  : 0 .. 2;
   grant_t   : 0 .. 3;
+  hold_t    : 0 .. HOLD_LIMIT;
+  wait_t    : 0 .. START_WAIT + 1;
+  clock_t   : 0 .. RESET_SKEW + START_WAIT + 2;
   tag_t     : 0 .. OUTSTANDING - 1;
   pending_t : 0 .. OUTSTANDING;
   total_t   : 0 .. 2 * STOPS * STOPS * OUTSTANDING;
@@ -47,15 +73,16 @@ type
   end;
 
   -- credit[c] counts the credits held for the link to the next stop, and
-  -- owed[c] the credits still to be granted to the previous stop after
-  -- reset. Flits and credits on the wires are folded into the delays of the
-  -- rules that send them.
+  -- owed[c] the credits still to be granted to the previous stop. Flits and
+  -- credits on the wires are folded into the rules that send them.
   stop_state_t : record
     in_reset     : boolean;
+    wait         : wait_t;
     buffer       : array [class_t] of buffer_t;
     owed         : array [class_t] of count_t;
     credit       : array [class_t] of count_t;
     turn         : source_t;
+    hold         : hold_t;
     own_response : boolean;
     response     : flit_t;
     pending      : array [stop_t] of pending_t;
@@ -66,7 +93,8 @@ type
 -- ---- state
 
 var
-  stop : array [stop_t] of stop_state_t;
+  stop  : array [stop_t] of stop_state_t;
+  clock : clock_t;
 
 -- ---- functions
 
@@ -106,6 +134,8 @@ begin
   return n;
 end;
 
+-- ---- arbitration
+
 -- A stop's own flits share one source, its answer ahead of a new request.
 -- It always has a request to send while it has fewer than OUTSTANDING
 -- requests open, to any destination.
@@ -127,61 +157,105 @@ begin
   end;
 end;
 
-function source_credits(source : source_t) : count_t;
+function source_credited(s : stop_t; source : source_t) : boolean;
 begin
-  return source = OWN ? INJECT_CREDITS : 1;
+  if source = OWN then
+    return stop[s].credit[source_class(s, OWN)] >= INJECT_CREDITS;
+  end;
+  return stop[s].credit[source_class(s, source)] >= 1;
 end;
 
-function source_ready(s : stop_t; source : source_t) : boolean;
-begin
-  return source_valid(s, source) & stop[s].credit[source_class(s, source)] >= source_credits(source);
-end;
-
--- The source whose turn it is: the first one with a flit, counting from the
--- pointer, which moves only when the turn is granted.
-function current_source(s : stop_t) : source_t;
+-- The first source from the turn that holds a flit. NO_SOURCE when the
+-- stop is in reset or has nothing to send.
+function picked_source(s : stop_t) : grant_t;
 var
   source : source_t;
 begin
+  if stop[s].in_reset then
+    return NO_SOURCE;
+  end;
   for step : 0 .. 2 do
     source := (stop[s].turn + step) % 3;
     if source_valid(s, source) then
       return source;
     end;
   end;
-  return stop[s].turn;
+  return NO_SOURCE;
 end;
 
-function any_source(s : stop_t) : boolean;
+function pick_waits(s : stop_t) : boolean;
+var
+  pick : grant_t;
 begin
-  return exists source : source_t do source_valid(s, source) end;
+  pick := picked_source(s);
+  return pick != NO_SOURCE & !source_credited(s, pick);
 end;
 
--- The source that takes the output: the turn when its credits are there,
--- else the first ready source of the other class, which uses none of the
--- credits that the turn waits for. NO_SOURCE when neither can go.
+function own_short(s : stop_t) : boolean;
+begin
+  return picked_source(s) = OWN & !source_credited(s, OWN);
+end;
+
+-- The through source of the own flit's class, which the own flit holds.
+function held_source(s : stop_t) : source_t;
+begin
+  return source_class(s, OWN) = 0 ? THROUGH_REQUEST : THROUGH_RESPONSE;
+end;
+
+function through_held(s : stop_t; source : source_t) : boolean;
+begin
+  if ARBITER = WAIT_ON_TURN | !own_short(s) | source != held_source(s) then
+    return false;
+  end;
+  return ARBITER = PASS_UNBOUNDED | stop[s].hold < HOLD_LIMIT;
+end;
+
+function through_due(s : stop_t) : boolean;
+begin
+  return ARBITER = PASS & own_short(s) & stop[s].hold = HOLD_LIMIT;
+end;
+
+-- A held through flit that has its credit, which the hold counter counts.
+function through_counted(s : stop_t) : boolean;
+begin
+  return ARBITER = PASS & through_held(s, held_source(s)) &
+         source_valid(s, held_source(s)) & source_credited(s, held_source(s));
+end;
+
+function source_ready(s : stop_t; source : source_t) : boolean;
+begin
+  return source_valid(s, source) & source_credited(s, source) & !through_held(s, source);
+end;
+
+-- The source that takes the output, or NO_SOURCE.
 function granted_source(s : stop_t) : grant_t;
 var
-  turn   : source_t;
+  pick   : grant_t;
   source : source_t;
 begin
-  if stop[s].in_reset | !any_source(s) then
+  pick := picked_source(s);
+  if pick = NO_SOURCE then
     return NO_SOURCE;
   end;
-  turn := current_source(s);
-  if source_ready(s, turn) then
-    return turn;
+
+  if ARBITER = WAIT_ON_TURN then
+    return source_credited(s, pick) ? pick : NO_SOURCE;
   end;
-  if !WAIT_ONLY then
-    for step : 1 .. 2 do
-      source := (turn + step) % 3;
-      if source_class(s, source) != source_class(s, turn) & source_ready(s, source) then
-        return source;
-      end;
+
+  if through_due(s) & source_ready(s, held_source(s)) then
+    return held_source(s);
+  end;
+
+  for step : 0 .. 2 do
+    source := (stop[s].turn + step) % 3;
+    if source_ready(s, source) then
+      return source;
     end;
   end;
   return NO_SOURCE;
 end;
+
+-- ---- buffers
 
 procedure push_buffer(s : stop_t; c : class_t; flit : flit_t);
 begin
@@ -239,7 +313,7 @@ end;
 function request_to(s : stop_t; source : source_t; d : stop_t) : boolean;
 begin
   if source = OWN & !stop[s].own_response then
-    return d != s;
+    return REQUEST_HOPS = 0 ? d != s : d = (s + REQUEST_HOPS) % STOPS;
   end;
   return d = s;
 end;
@@ -271,13 +345,20 @@ begin
   return n;
 end;
 
+function starting() : boolean;
+begin
+  return exists s : stop_t do stop[s].in_reset | stop[s].wait > 0 end;
+end;
+
 -- ---- reset
 
 startstate "all stops in reset"
   for s : stop_t do
     undefine stop[s];
     stop[s].in_reset := true;
+    stop[s].wait := 0;
     stop[s].turn := THROUGH_REQUEST;
+    stop[s].hold := 0;
     stop[s].own_response := false;
     for c : class_t do
       stop[s].buffer[c].count := 0;
@@ -295,6 +376,26 @@ startstate "all stops in reset"
       stop[s].answered_tag[d] := 0;
     end;
   end;
+  clock := 0;
+end;
+
+-- ---- reset release and credit start
+
+-- The clock runs only until every stop grants. It may not pass RESET_SKEW
+-- while a stop is still in reset, which bounds the skew between stops, and
+-- it returns to 0 afterwards to keep the startup history out of the state.
+rule "clock"
+  starting() & !(clock >= RESET_SKEW & exists s : stop_t do stop[s].in_reset end)
+==>
+  clock := clock + 1;
+  for s : stop_t do
+    if !stop[s].in_reset & stop[s].wait > 0 then
+      stop[s].wait := stop[s].wait - 1;
+    end;
+  end;
+  if !starting() then
+    clock := 0;
+  end;
 end;
 
 ruleset s : stop_t do
@@ -303,20 +404,21 @@ ruleset s : stop_t do
     stop[s].in_reset
   ==>
     stop[s].in_reset := false;
+    stop[s].wait := START_WAIT + 1;
   end;
 
-  -- A credit that reaches a stop still in reset is lost, so the first grant
-  -- must come later than the skew between the neighbours' reset releases.
-  -- The guard on the previous stop stands for that timing rule. The grants
-  -- of one class are taken as one step.
+  -- A grant that reaches a sender still in reset is lost. The grants of one
+  -- class are taken as one step.
   ruleset c : class_t do
     rule "grant credits"
-      !stop[s].in_reset & stop[s].owed[c] > 0 & !stop[previous_stop(s)].in_reset
+      !stop[s].in_reset & stop[s].wait = 0 & stop[s].owed[c] > 0
     ==>
-      if stop[previous_stop(s)].credit[c] + stop[s].owed[c] > SLOTS then
-        error "credit counter overflow";
+      if !stop[previous_stop(s)].in_reset then
+        if stop[previous_stop(s)].credit[c] + stop[s].owed[c] > SLOTS then
+          error "credit counter overflow";
+        end;
+        stop[previous_stop(s)].credit[c] := stop[previous_stop(s)].credit[c] + stop[s].owed[c];
       end;
-      stop[previous_stop(s)].credit[c] := stop[previous_stop(s)].credit[c] + stop[s].owed[c];
       stop[s].owed[c] := 0;
     end;
   end;
@@ -328,23 +430,33 @@ ruleset s : stop_t do
       granted_source(s) != NO_SOURCE & request_to(s, granted_source(s), d)
     ==>
     var
-      source : source_t;
+      source    : source_t;
+      own_class : class_t;
     begin
       source := granted_source(s);
-      if source = current_source(s) then
+      own_class := source_class(s, OWN);
+      if pick_waits(s) then
+        stop[s].turn := picked_source(s);
+      else
         stop[s].turn := (source + 1) % 3;
+      end;
+      if source = OWN | source_class(s, source) = own_class then
+        stop[s].hold := 0;
       end;
       send(s, source, d);
     end;
   end;
 
-  -- The time-out on a waiting injection, which may fire in any state in
-  -- which it waits. One through flit of its class passes, and the turn stays.
-  rule "pass waiting injection"
-    !WAIT_ONLY & !stop[s].in_reset & any_source(s) & current_source(s) = OWN &
-    !source_ready(s, OWN) & source_ready(s, source_class(s, OWN))
+  -- A step in which nothing is sent. The picked source takes the turn, and
+  -- a through flit held for the own flit is counted.
+  rule "wait"
+    pick_waits(s) & granted_source(s) = NO_SOURCE &
+    (stop[s].turn != picked_source(s) | through_counted(s))
   ==>
-    send(s, source_class(s, OWN), s);
+    if through_counted(s) then
+      stop[s].hold := stop[s].hold + 1;
+    end;
+    stop[s].turn := picked_source(s);
   end;
 
   -- ---- ejection
