@@ -179,8 +179,9 @@ final-reports: $(STAMPS)/final.done
 # ==============================================================================
 
 # Floorplan and scan targets on the placed design
+FLOORPLAN_DATABASE ?= $(PLACED)
 CHECK_FLOORPLAN = $(FLOW_RUN) RUN_LOG_NAME_STEM=check_floorplan \
-                    RUN_SCRIPT="$(CURDIR)/scripts/check_floorplan.py $(CURDIR)/$(PLACED)"
+                    RUN_SCRIPT="$(CURDIR)/scripts/check_floorplan.py $(abspath $(FLOORPLAN_DATABASE))"
 
 .PHONY: check-floorplan
 check-floorplan: $(STAMPS)/place.done
@@ -219,9 +220,16 @@ clean-flow:
 # ---- verification and CI
 # ==============================================================================
 include mk/verify.mk
+include mk/views.mk
 
 # The test command of the repository: function sign-off, the flow through
 # placement with its checks, and early sign-off on the placed database.
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# The full sign-off: the layout to GDS and its views, the project's own
+# checks on the final layout, and every group of the sign-off command.
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) scripts/signoff.sh

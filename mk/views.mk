@@ -1,0 +1,132 @@
+# ==============================================================================
+# views.mk : hand-off views of bpm_tile from the final stage
+# ==============================================================================
+
+VIEWS          = build/views
+VIEWS_WORK     = $(VIEWS)/work
+VIEWS_DATABASE = 6_final.odb
+CHECK_VIEW     = $(OPENROAD) $(CURDIR)/flow/views_check.tcl
+
+# The final stage extracts one SPEF with one OpenRCX corner, and both timing
+# corners read it. An empty VIEWS_SPEF makes the timing models use placement
+# estimates, which is only meant for trials on a database that is not routed.
+VIEWS_SPEF    ?= $(RESULTS)/6_final.spef
+
+VIEW_FILES = $(VIEWS)/bpm_tile.gds $(VIEWS)/bpm_tile.lef $(VIEWS)/bpm_tile.v \
+             $(foreach corner,$(CORNERS),$(VIEWS)/bpm_tile_$(corner).lib) \
+             $(VIEWS)/bpm_tile.spef $(VIEWS)/bpm_tile_func.sdc $(VIEWS)/bpm_tile_shift.sdc
+
+.PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-test
+views:         $(VIEW_FILES)
+views-gds:     $(VIEWS)/bpm_tile.gds
+views-lef:     $(VIEWS)/bpm_tile.lef
+views-lib:     $(foreach corner,$(CORNERS),$(VIEWS)/bpm_tile_$(corner).lib)
+views-netlist: $(VIEWS)/bpm_tile.v
+views-spef:    $(VIEWS)/bpm_tile.spef
+views-sdc:     $(VIEWS)/bpm_tile_func.sdc $(VIEWS)/bpm_tile_shift.sdc
+
+# Each view is written to a .new file, checked, and only then renamed, so a
+# view that fails its check never stands as a target. The flow's results are
+# checked in the recipes rather than named as prerequisites, so that make -j
+# waits for the final stage instead of stopping on a file not yet written.
+
+# $(call view_input,FILE): fail unless the flow left FILE
+view_input = @test -s $(1) || { echo "FAIL views: $(1) is missing or empty"; exit 1; }
+
+# $(call view_run,SCRIPT,LOG,SETTINGS): one OpenROAD session in the flow's
+# environment, its log kept under VIEWS_WORK
+define view_run
+	@mkdir -p $(@D) $(VIEWS_WORK)
+	$(call view_input,$(RESULTS)/$(VIEWS_DATABASE))
+	$(FLOW_RUN) RUN_LOG_NAME_STEM=$(2) RUN_SCRIPT=$(CURDIR)/flow/$(1) \
+	  VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_OUT=$(CURDIR)/$@.new $(3) \
+	  > $(VIEWS_WORK)/$(2).log 2>&1 || { tail -n 30 $(VIEWS_WORK)/$(2).log; exit 1; }
+endef
+
+# ---- layout
+$(VIEWS)/bpm_tile.gds: $(STAMPS)/gds.done
+	@mkdir -p $(@D)
+	$(call view_input,$(RESULTS)/6_final.gds)
+	cp $(RESULTS)/6_final.gds $@.new
+	@test "$$(head -c 4 $@.new | od -An -tx1 | tr -d ' \n')" = 00060002 \
+	  || { echo "FAIL gds: $@.new has no stream header"; exit 1; }
+	@grep -qa bpm_tile $@.new || { echo "FAIL gds: no structure bpm_tile"; exit 1; }
+	mv $@.new $@
+
+# ---- netlist
+# Taps, fillers and decaps are left out.
+$(VIEWS)/bpm_tile.v: $(STAMPS)/gds.done flow/views_netlist.tcl flow/views_check.tcl
+	$(call view_run,views_netlist.tcl,views_netlist)
+	VIEWS_KIND=netlist VIEWS_FILE=$@.new $(CHECK_VIEW)
+	mv $@.new $@
+
+# ---- abstract
+$(VIEWS)/bpm_tile.lef: $(STAMPS)/gds.done $(VIEWS)/bpm_tile.v flow/views_lef.tcl \
+                       flow/views_check.tcl
+	$(call view_run,views_lef.tcl,views_lef)
+	VIEWS_KIND=lef VIEWS_FILE=$@.new VIEWS_NETLIST=$(VIEWS)/bpm_tile.v $(CHECK_VIEW)
+	mv $@.new $@
+
+# ---- timing models
+# write_timing_model adds the clock port's driving cell to every arc, so the
+# model's constraints are func.sdc without set_driving_cell. Port delays and
+# set_load are dropped as well, together with the arrivals they are placed
+# against, because the parent brings its own budgets and loads and the output
+# arcs are tables over load. Note that write_timing_model sets the derates
+# aside as well, so the models carry none of those in func.sdc.
+$(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v -E '^[[:space:]]*(set_driving_cell|set_load|set_input_delay|set_output_delay)[[:space:]]|at_mean_arrival' \
+	  $< > $@.new
+	mv $@.new $@
+
+# Every model is written in its own session that holds only its corner's
+# Liberty. The fakeram and fakeregfile macros have one Liberty view, which
+# both corners read.
+model_settings = CORNERS=$* VIEWS_SDC=$(CURDIR)/$(VIEWS_WORK)/func_model.sdc \
+                 VIEWS_SPEF=$(abspath $(VIEWS_SPEF))
+
+$(foreach corner,$(CORNERS),$(VIEWS)/bpm_tile_$(corner).lib): $(VIEWS)/bpm_tile_%.lib: \
+    $(STAMPS)/gds.done $(VIEWS_WORK)/func_model.sdc flow/views_liberty.tcl flow/views_check.tcl
+	$(if $(VIEWS_SPEF),$(call view_input,$(VIEWS_SPEF)))
+	$(call view_run,views_liberty.tcl,views_liberty_$*,$(model_settings))
+	VIEWS_KIND=liberty VIEWS_FILE=$@.new $(CHECK_VIEW)
+	mv $@.new $@
+
+# ---- parasitics
+$(VIEWS)/bpm_tile.spef: $(STAMPS)/gds.done
+	@mkdir -p $(@D)
+	$(call view_input,$(RESULTS)/6_final.spef)
+	cp $(RESULTS)/6_final.spef $@.new
+	@head -n 1 $@.new | grep -q '^\*SPEF' || { echo "FAIL spef: $@.new has no SPEF header"; exit 1; }
+	@grep -q '^\*DESIGN "bpm_tile"' $@.new || { echo "FAIL spef: design is not bpm_tile"; exit 1; }
+	@grep -q '^\*D_NET' $@.new || { echo "FAIL spef: no nets"; exit 1; }
+	mv $@.new $@
+
+# ---- constraints
+# Handed over as the flow reads them, for timing the block on its own. The
+# port delays are placed against the clock arrival of a register inside the
+# block (at_mean_arrival from /opt/signoff/sdc.tcl, once the flow sets
+# ::clock_tree_built), and the driving cell and the 5 fF load on every port
+# stand in for the parent, so none of them carry over to a parent's SDC.
+$(VIEWS)/bpm_tile_%.sdc: $(STAMPS)/gds.done constraints/%.sdc
+	@mkdir -p $(@D)
+	cp constraints/$*.sdc $@.new
+	@for clock in core_clk ingress_clk; do \
+	  grep -q "^create_clock -name $$clock " $@.new || { echo "FAIL sdc: no clock $$clock in $@.new"; exit 1; }; \
+	done
+	mv $@.new $@
+
+# ---- bad input
+# The LEF check must fail on the abstract with the pin cw_in_flit[0] cut out,
+# or this target fails.
+views-test: $(VIEWS)/bpm_tile.lef $(VIEWS)/bpm_tile.v
+	@mkdir -p $(VIEWS_WORK)
+	awk '/^  PIN cw_in_flit\[0\]$$/ {skip = 1} !skip {print} /^  END cw_in_flit\[0\]$$/ {skip = 0}' \
+	  $(VIEWS)/bpm_tile.lef > $(VIEWS_WORK)/pin_missing.lef
+	@if VIEWS_KIND=lef VIEWS_FILE=$(VIEWS_WORK)/pin_missing.lef VIEWS_NETLIST=$(VIEWS)/bpm_tile.v \
+	      $(CHECK_VIEW) > $(VIEWS_WORK)/pin_missing.txt 2>&1; then \
+	  echo "views_check passed the LEF without cw_in_flit[0]"; exit 1; \
+	fi
+	grep '^FAIL lef: pin cw_in_flit\[0\] ' $(VIEWS_WORK)/pin_missing.txt
+	@echo "missing pin detected"
