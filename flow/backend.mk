@@ -12,7 +12,13 @@ CORNERS       = slow fast
 PRE_CTS_TCL   = $(CURDIR)/flow/clock_pre.tcl
 CTS_BUF_LIST  = BUFx12_ASAP7_75t_L
 
-CLOCK_SETTINGS = CORNERS PRE_CTS_TCL CTS_BUF_LIST
+# Hold is repaired with 10 ps to spare, in place of the 20 ps of
+# flow/config.mk: most hold misses are scan links between flops of
+# neighbouring leaf nets, and 10 ps covers the change from estimates to
+# extracted wires.
+HOLD_SLACK_MARGIN = 10
+
+CLOCK_SETTINGS = CORNERS PRE_CTS_TCL CTS_BUF_LIST HOLD_SLACK_MARGIN
 
 # ---- global and detailed route
 # Signals stay on M2 to M7 (the platform's MAX_ROUTING_LAYER); M8 and M9

@@ -3,9 +3,10 @@
 # ==============================================================================
 
 # ---- SRAM clock pins onto the register tree
-# Each SRAM clock pin joins the leaf net of its own clock, reached from the
-# clock port through buffers alone (no gate), whose nearest register lies
-# closest to the pin: the new branch is then short.
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
+# net above the ungated leaf net of its clock whose nearest register lies
+# closest to the pin. Hung on the leaf net itself, the pins sat 60 to 70 um
+# from their leaf buffer and were clocked up to 120 ps late.
 proc tree_root {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver [$net getFirstOutput]
@@ -21,6 +22,15 @@ proc tree_root {net} {
   return [$net getName]
 }
 
+proc driver_input {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} { return $net }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return $net
+}
+
 set roots {}
 set sinks {}
 foreach pin [all_registers -clock_pins] {
@@ -31,7 +41,9 @@ foreach pin [all_registers -clock_pins] {
   dict lappend sinks $net [lrange [$iterm getAvgXY] 1 2]
 }
 
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found x y
@@ -48,9 +60,35 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best eq ""} { error "clock.tcl: no leaf net of $root for [[$iterm getInst] getName]" }
-  $iterm connect $best
-  puts [format "clock.tcl: %-45s %-5s on %-40s %6.1f um" [[$iterm getInst] getName] \
-          [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+
+  # The buffer stands 3 um outside the macro edge nearest the pin.
+  set box [[$iterm getInst] getBBox]
+  set gap [expr {3 * $dbu}]
+  set sides [list \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $y] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y] \
+    [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap}]] \
+    [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]]]
+  set nearest 1e30
+  foreach {distance point} $sides {
+    if {$distance < $nearest} {
+      set nearest  $distance
+      set location $point
+    }
+  }
+
+  set feed [driver_input $best]
+  $iterm connect $feed
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+
+  # insert_buffer stops on parasitics left stale by the connect (EST-0104).
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins [get_pins $pin_name] \
+    -location [list [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]] \
+    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+  puts [format "clock.tcl: %-45s on %-40s %6.1f um from its nearest register" \
+          $pin_name [$feed getName] [expr {double($best_distance) / $dbu}]]
+  incr index
 }
 
 # The tree as built, for analysis apart from the flow
@@ -89,6 +127,10 @@ repair_design_helper
 detailed_placement
 
 # ---- timing repair, setup and hold at both corners
+# The platform bars every cell named *xp*, which takes the HB delay cells
+# too. Hold repair gets them back, since one delay cell replaces two or
+# three buffers on the SRAM inputs and scan links.
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_*]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
