@@ -53,7 +53,7 @@ synth_inputs     = $(RTL) flow/blackboxes.sv flow/synth_keep.tcl constraints/fun
 floorplan_inputs = flow/config.mk flow/outline.mk flow/scan_swap.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
 place_inputs     = flow/config.mk flow/scan_stitch.tcl flow/place.tcl
 clock_inputs     = flow/config.mk flow/clock_pre.tcl flow/clock.tcl $(SDC)
-grt_inputs       = flow/config.mk flow/route_post.tcl
+grt_inputs       = flow/config.mk flow/route_pre.tcl flow/route_post.tcl
 route_inputs     = flow/config.mk
 final_inputs     = flow/config.mk flow/layer_rc.tcl
 gds_inputs       = flow/config.mk
@@ -170,6 +170,8 @@ clock-reports: $(STAMPS)/clock.done
 	  RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl
 
 final-reports: $(STAMPS)/final.done
+	$(STAGE_REPORT) STAGE=place RUN_LOG_NAME_STEM=report_stage_place
+	$(STAGE_REPORT) STAGE=clock RUN_LOG_NAME_STEM=report_stage_clock
 	$(STAGE_REPORT) STAGE=final RUN_LOG_NAME_STEM=report_stage_final
 	$(FLOW_RUN) $(call settings,CORNERS) RUN_LOG_NAME_STEM=report_net_cap \
 	  RUN_SCRIPT=$(CURDIR)/flow/report_net_cap.tcl

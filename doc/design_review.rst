@@ -172,7 +172,8 @@ design as it then stood, and the design was changed where the check failed.
      - A source without credits keeps its turn, but the next source that
        has its credits sends meanwhile. Through responses wait for an own
        response for eight held cycles at most (specification, section 2.5).
-       The ring link model covers responses of several hops; its as-built run on four stops has not completed.
+       The ring link model covers responses of several hops: on four stops
+       (reduced) the old rule deadlocks and the rule as built does not.
      - ``saturate`` run: one class passing while the other lacks credits,
        the eight-cycle hold, and eight through responses moving while the
        tile never holds two response credits. Ring link model variants.

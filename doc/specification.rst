@@ -25,6 +25,10 @@ The ports, flit format, message types, register map, collision outcomes and
 reset behaviour are specified in the bpm_tile interface document, which this
 specification refers to by section and does not repeat.
 
+The RTL is frozen at commit 592568e. From then on the RTL changes only for a
+reason given by a report, a review finding or a failing test, and each such
+change names that reason in its commit.
+
 The tile contains the units below, each one module. The band is the area of
 the floorplan in which the unit is placed (section 10).
 
@@ -1603,9 +1607,12 @@ variants are listed below, each on two threads.
    * - As built, three stops, requests pass one stop
      - No error
      - 320,187
-   * - As built, four stops, answers pass two stops, without the progress property
-     - Not completed: stopped at 2,840,000 states with the queue still growing, so no result
-     - Not known
+   * - As built, four stops, answers pass two stops, reduced
+     - No error
+     - 3,378,459
+   * - Wait on the turn, four stops, reduced
+     - Deadlock: every stop waits for two credits for its own answer with a through response in its buffer
+     - 1,662,810
    * - Wait on the turn, four stops
      - Deadlock: every stop waits for two credits for its own answer with a through response in its buffer
      - 4,255,593
@@ -1615,15 +1622,21 @@ variants are listed below, each on two threads.
    * - Hold without a bound, three stops
      - No error
      - 120,144
-   * - Hold without a bound, four stops
-     - Not run
-     - Not known
+   * - Hold without a bound, four stops, reduced
+     - Deadlock: every stop holds its through response for its own answer, which waits for two credits
+     - 1,939,918
    * - Sender counters reset to full
      - Error: a flit reaches a stop still in reset
      - 12
    * - Injection on one free credit
      - No error with requests sent one or two stops ahead
      - 183,900
+   * - As built, three stops, requests to any stop, reduced
+     - No error
+     - 915,242
+   * - Injection on one free credit, three stops, requests to any stop, reduced
+     - Deadlock: every request buffer is full, with a through request at its head and no request credit left
+     - 1,144,737
    * - Grants start at once
      - Error: a grant reaches a sender in reset and credits are lost
      - 32
@@ -1638,14 +1651,19 @@ three stops, every stop holds one response credit and a through response
 and waits for two credits for its own answer, which is the deadlock of
 section 2.5.
 
-Three results are missing. The arbitration as built has not been checked on
-four stops, where the old rule deadlocks, because that run did not complete.
-The hold without a bound was not run on four stops. The injection on one free
-credit no longer deadlocks in this model: the earlier model found that
-deadlock only with requests sent to any stop, and that pattern was not run
-again. Until they are settled, the four-stop case rests on the ``saturate``
-run of the testbench, which checks the arbitration at one stop, and on the
-argument of section 2.5.
+The runs marked reduced use one tag (``TAGS`` = 1), let every stop leave
+reset at once and grant one clock later, and check for stuck states without
+the progress property. Tags steer no rule, so one tag gives up only the
+order and data checks, which the three-stop runs keep. In this reduced model
+the wait on the turn still reaches the deadlock of section 2.5, and the
+arbitration as built reaches no stuck state on four stops. The hold without
+a bound reaches the same deadlock: each own answer waits for two credits,
+and the through response behind it is held for good. The injection on one
+free credit deadlocks again once requests go to any stop, while the same
+ring under the bubble rule shows no error. With its progress property the
+as-built four-stop run did not complete in ten minutes, so it has no result,
+and the requirement that every request is answered is checked on three
+stops only.
 
 The model leaves out the second direction and the choice of the shorter
 way, cycle timing (a credit returns in the step in which its flit leaves),

@@ -26,11 +26,12 @@ CLOCK_SETTINGS = CORNERS PRE_CTS_TCL CTS_BUF_LIST HOLD_SLACK_MARGIN
 # Timing is repaired after the tree at both corners; global route reads
 # setup 20 to 45 ps worse than the routed result, so it is judged, not
 # repaired again.
+PRE_GLOBAL_ROUTE_TCL          = $(CURDIR)/flow/route_pre.tcl
 POST_GLOBAL_ROUTE_TCL         = $(CURDIR)/flow/route_post.tcl
 SKIP_INCREMENTAL_REPAIR       = 1
 DETAILED_ROUTE_END_ITERATION  = 30
 
-ROUTE_SETTINGS = CORNERS POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR \
+ROUTE_SETTINGS = CORNERS PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR \
                  DETAILED_ROUTE_END_ITERATION
 
 # ---- final stage and GDS

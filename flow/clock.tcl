@@ -118,11 +118,13 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 # ---- scan enable
-# Held by case analysis until now, scan_en got neither a port buffer nor a
-# buffer tree: its 15,000 loads hang on the port.
+# Held by case analysis until now, scan_en got no port buffer. Its buffer
+# tree is built before global route (route_pre.tcl): repair_design in this
+# session leaves the net alone, even with fresh estimates (runs r05, r06).
 estimate_parasitics -placement
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port_buf \
   -net_name scan_en_buffered
+estimate_parasitics -placement
 repair_design_helper
 detailed_placement
 

@@ -9,6 +9,10 @@ const
   SLOTS             : 2;
   OUTSTANDING       : 2;
 
+  -- Requests of one pair are numbered modulo TAGS. Tags steer no rule, so
+  -- a single tag leaves order and data unchecked and all else unchanged.
+  TAGS              : OUTSTANDING;
+
   -- Every stop sends its requests REQUEST_HOPS stops ahead, and its answers
   -- travel the rest of the ring. With 1, each answer passes STOPS - 2 stops
   -- as a through response. A value of 0 lets a request go to any stop.
@@ -57,7 +61,7 @@ type
   hold_t    : 0 .. HOLD_LIMIT;
   wait_t    : 0 .. START_WAIT + 1;
   clock_t   : 0 .. RESET_SKEW + START_WAIT + 2;
-  tag_t     : 0 .. OUTSTANDING - 1;
+  tag_t     : 0 .. TAGS - 1;
   pending_t : 0 .. OUTSTANDING;
   total_t   : 0 .. 2 * STOPS * STOPS * OUTSTANDING;
 
@@ -110,7 +114,7 @@ end;
 
 function next_tag_of(t : tag_t) : tag_t;
 begin
-  return (t + 1) % OUTSTANDING;
+  return (t + 1) % TAGS;
 end;
 
 function head_through(s : stop_t; c : class_t) : boolean;

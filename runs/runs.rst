@@ -66,6 +66,16 @@ stage that measures them.
      -
      - 11,369 + 6.2%
      -
+   * - r05
+     - b6ef0fc, clock stage ec5ec7a
+     - ring and pool fixes, SRAM clock buffers, HB cells for hold
+     - clock tree
+     - -14.8
+     - -41.1
+     - +9.6
+     -
+     - placed + 5.2%
+     -
 
 2. Records
 ==========
@@ -76,3 +86,4 @@ stage that measures them.
   r03_place/.
 * r04: r04_clock.rst, with the clock tree and stage summaries in
   r04_clock/.
+* r05: r05_clock.rst, with the clock tree summary in r05_clock/.
