@@ -233,5 +233,6 @@ ci:
 # The full sign-off: the layout to GDS and its views, the project's own
 # checks on the final layout, and every group of the sign-off command.
 .PHONY: signoff
+SIGNOFF_ARGS ?=
 signoff:
-	THREADS=$(THREADS) scripts/signoff.sh
+	THREADS=$(THREADS) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/signoff.sh

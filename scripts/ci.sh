@@ -6,25 +6,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/check
 
-passed=0
-failed=0
-failures=()
-
-# step NAME COMMAND...: run one step, log it, count it
-step() {
-  local name=$1
-  shift
-  echo "==== $name"
-  if "$@" > "build/check/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name"
-  fi
-  tail -n 5 "build/check/$name.log"
-}
+STEP_LOGS=build/check
+source scripts/steps.sh
 
 # ---- function sign-off, beside the flow
 signoff run signoff/bpm_tile.toml --only lock,design,bench,coverage,mutants \
@@ -54,7 +37,4 @@ else
 fi
 tail -n 8 build/check/function.log
 
-echo
-[ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

@@ -9,25 +9,8 @@ final=build/flow/results/asap7/bpm_tile/base/6_final.odb
 log=build/signoff_steps
 mkdir -p "$log"
 
-passed=0
-failed=0
-failures=()
-
-# step NAME COMMAND...: run one step, log it, count it
-step() {
-  local name=$1
-  shift
-  echo "==== $name"
-  if "$@" > "$log/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name"
-  fi
-  tail -n 6 "$log/$name.log"
-}
+STEP_LOGS=$log
+source scripts/steps.sh
 
 # ---- layout and hand-off views
 # Nothing below can run without them, so a failure here ends the run.
@@ -51,10 +34,8 @@ step vt_share       make vt-share OWNCHECK_DATABASE="$final"
 step vt_share_bad   make vt-share-test
 
 # ---- sign-off, all groups and both modes
-step signoff signoff run signoff/bpm_tile.toml -j "$threads"
+# SIGNOFF_ARGS may add --record, which renews runs/signoff.csv.
+step signoff signoff run signoff/bpm_tile.toml -j "$threads" ${SIGNOFF_ARGS:-}
 grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "$log/signoff.log"
 
-echo
-[ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

@@ -49,3 +49,13 @@ scheme = "reset"
 from   = ["core_rst_n", "ingress_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each taken only into reset synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress_fifo.write_gray", "u_ingress_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing a write or read, each bit through a two-flop bpm_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress_fifo.u_read_reset_sync.rst_n_sync"]
+reason = "read side out of reset, a level that changes only with the core reset, through a two-flop bpm_sync into the ingress domain"
