@@ -76,6 +76,16 @@ stage that measures them.
      -
      - placed + 5.2%
      -
+   * - r06
+     - 592568e, flow a39dd46
+     - frozen RTL, scan enable tree before global route
+     - global route
+     - -50.8
+     - -506.8
+     - -0.5
+     - 0
+     - placed + 5.2%
+     -
 
 2. Records
 ==========
@@ -87,3 +97,5 @@ stage that measures them.
 * r04: r04_clock.rst, with the clock tree and stage summaries in
   r04_clock/.
 * r05: r05_clock.rst, with the clock tree summary in r05_clock/.
+* r06: r06_route.rst, with the clock tree, global route and placement
+  picture in r06_route/.

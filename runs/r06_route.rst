@@ -1,0 +1,63 @@
+=====================================================
+r06: frozen RTL through clock tree and global route
+=====================================================
+
+Run r06 is the first run of the frozen RTL (commit 592568e), with the flow
+of commit a39dd46: the clock stage of run r05 and the scan enable tree built
+before global route (route_pre.tcl). It ran under ``build/flow2`` beside run
+r05 and then took its place as ``build/flow``.
+
+Synthesis gave 72,292 cells (8,102 buffers, 15,448 flops, 10,238 um2 of
+cells and 6,437 um2 of macros). Placement met timing with ideal clocks
+(WNS and TNS 0.0 ps). The cut eject-queue path of commit 592568e moved the
+ring stop's worst internal path from -13.1 ps (run r05's placement) to
++68.5 ps.
+
+The clock trees are listed below, after setup and hold repair
+(runs/r06_route/clock_tree.txt).
+
+.. list-table:: Clock trees, func mode, after repair (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion (min, mean, max)
+     - Skew
+     - Port registers against the mean (bar)
+   * - core_clk
+     - slow
+     - 423.1, 456.9, 485.1
+     - 62.0
+     - 32.6 (58.1)
+   * - core_clk
+     - fast
+     - 232.9, 255.7, 270.4
+     - 37.4
+     - 20.9 (58.1)
+   * - ingress_clk
+     - slow
+     - 187.8, 190.5, 198.9
+     - 11.1
+     - 8.3 (128.0)
+   * - ingress_clk
+     - fast
+     - 100.4, 102.8, 110.2
+     - 9.8
+     - 7.4 (128.0)
+
+Setup before repair was -44.1 ps on 9 endpoints (-410.4 ps on 93 in run
+r05) and +0.2 ps after it. Hold repair took 8,616 endpoints to +8.6 ps with
+9,371 buffers (+5.2% area) in 15 minutes for the whole stage. The pool SRAMs
+are clocked 40 to 43 ps after the register mean at the slow corner.
+
+Global route took the scan enable net from one buffer with 15,543 loads to a
+tree of 241 buffers, and then routed with no overflow (26.7% of the
+resources, M2 the fullest at 40.7%; runs/r06_route/global_route.txt). On the
+guides' parasitics the slow corner reads -50.8 ps of setup (TNS -506.8 ps)
+and the fast corner -0.5 ps of hold. The worst setup paths run from the
+dispatch's pool request registers into the clock-gate enables of the pool
+cache entries, whose gates are clocked about 140 ps before the launching
+registers.
+
+The project's scan shift simulation passes on the global-route netlist: all
+16 chains (15,282 flops) shift their patterns through in 1,137 cycles.

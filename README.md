@@ -10,52 +10,68 @@ directions of the cluster ring with 144-bit flits. It is one flat block with
 nine SRAM macros, and the repository holds its RTL, testbench, protocol
 models, constraints, flow library and sign-off configuration.
 
-![Placed bpm_tile, run r03](runs/r03_place/layout.jpg)
+![Placed bpm_tile, run r06](runs/r06_route/place.jpg)
 
 ## Status
 
-The tile is placed, not signed off. The RTL, the testbench and the flow
-through placement are complete. The first clock-tree run (r04) met setup
-after repair, but its hold repair did not converge, so routing and the full
-sign-off have not run yet. The figures below come from commit d722b88 (run
-r03, placement) and commit 4e4cb39 (testbench and sign-off checks of the
-RTL). Runs are recorded in [runs/runs.rst](runs/runs.rst), and every open
-item stands in [signoff/pending](signoff/pending).
+The RTL is frozen at commit 592568e. The tile is placed, clocked and
+globally routed, not signed off. Run r06 (RTL 592568e, flow of commit
+a39dd46) met setup and hold after the clock tree and reached global route
+with no overflow; its detailed route and the full sign-off
+(`make signoff`) have not completed. The figures below come from run r06
+and from the function sign-off of commit 7e5f03f and later. Runs are
+recorded in [runs/runs.rst](runs/runs.rst), and every open item stands in
+[signoff/pending](signoff/pending).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | WNS 0.0 ps, TNS 0.0 ps at placement, ideal clocks | run r03 |
+| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | placement WNS 0.0 ps (ideal clocks); clock tree +0.2 ps; global route -50.8 ps, TNS -506.8 ps (open) | run r06 |
+| Hold, fast corner | met | clock tree +8.6 ps (10 ps repair margin); global route -0.5 ps (open) | run r06 |
 | Burst acquires a cycle | at least 1.0 | 1.000 | testbench workload run |
 | Burst releases a cycle | at least 1.0 | 1.000 | testbench workload run |
 | Acquire latency | at most 8 cycles | 6 cycles | testbench workload run |
-| Standard cells | about 50,000 | 73,416 after synthesis (open) | run r02 |
-| Utilization | 54% | 49.0% at placement (open) | run r03 |
-| SLVT share of instances | at most 35% | 25.8% at placement | run r03 |
-| Scan | 16 chains | 16 stitched (15 on core_clk, 1 on ingress_clk), all 16 shift their pattern through | run r03, `make scan-shift` |
+| Standard cells | about 50,000 | 72,292 after synthesis (open) | run r06 |
+| Utilization | 54% | 49% at placement, before tree and hold buffers (open) | run r06 |
+| SLVT share of instances | at most 35% | 24.4% at placement | CI, `make vt-share` |
+| Scan | 16 chains | 16 stitched (15 on core_clk, 1 on ingress_clk); all 16 shift their pattern through the global-route netlist (15,282 flops) | run r06, `scripts/scan_shift.py` |
 | Control outputs after reset | never unknown | known from release on, four-state Icarus | `make xcheck` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off mutants check |
-| Ring port registers against the mean clock arrival | within 58.1 ps | 33.9 ps slow, 25.5 ps fast, before repair | run r04 |
-| Hold, fast corner | met | -108.5 ps when repair was stopped (open) | run r04 |
-| Slew, parasitics, IR drop, DRC, LVS | per the limits | not run | |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off mutants check |
+| Core clock skew, ring port registers against the mean | within 58.1 ps | skew 62.0 ps slow, 37.4 ps fast; ports within 32.6 ps slow, 20.9 ps fast | run r06, clock stage |
+| Global route | no overflow | 0 overflow, 26.7% of the routing resources | run r06 |
+| Slew, parasitics, IR drop, DRC, LVS, antennas | per the limits | not run | |
 
 Closed: the function checks (lock, design, bench, coverage, mutants), the
-protocol models, the throughput and latency goals, and placed timing with
-ideal clocks. Open: the cell count, utilization, hold after the clock tree,
-and every check from routing on. The RTL is not frozen yet.
+protocol models as far as section 13 of the specification lists them, the
+throughput and latency goals, clock-tree setup and hold, and global route.
+Open: the cell count, utilization, setup after global route, and every check
+from detailed route on.
 
 ## Known weaknesses
 
-- The mix run measures 0.899 releases a cycle against the request mix
-  model's 0.933, and the model does not yet explain the difference.
+- The mix run measures 0.907 acquires a cycle against the rate model's
+  0.926 for a registered full flag; the release rate matches (0.925). The
+  model's burst spread (0.828 to 0.987) covers both.
 - The pool manager's own unit test saw one-cycle stalls in 8 of 1,000
   random bursts at CACHED_HANDLES 6 (none at 8).
-- Two mutants survive: the reset of one FIFO Gray-pointer synchronizer bit
-  and portal RAM 0's write enable stuck at 1. Neither changes a port for
-  resets of at least two cycles of each clock, which the interface requires.
+- Three mutants survive: the reset of one FIFO synchronizer bit, address
+  bit 7 of the 256x32 SRAM wrapper and the 256x128 SRAM wrapper's write
+  stuck at 1. The first changes no port for resets of at least two cycles
+  of each clock, which the interface requires; the two SRAM faults are not
+  yet reached by a test.
 - The response queue takes at most one dequeue or configuration response a
   cycle, which holds because dispatch issues no dequeue while the
   configuration registers are busy. The config run covers it.
+- The ring link model has no result for the progress property on four
+  stops; deadlock freedom there is checked only in a reduced model (one
+  tag, no reset skew).
+- The clock stage's repair_design does not build the scan enable tree, even
+  with fresh estimates; route_pre.tcl builds it before global route. The
+  cause is not known.
+- Scan links between flops of different leaf clock nets take most of the
+  9,371 hold buffers of run r06 (+5.2% area). Reordering the chains by leaf
+  net after the tree was tried on a database of run r05, but timing after
+  the reorder did not finish in eight minutes and the cause was not found.
 - The ring port registers are not yet held to the edge strips, and the
   floorplan stage removes 160 flops as dead logic that have not been
   identified.
@@ -82,8 +98,8 @@ It runs the function sign-off (lock, design, bench, coverage and mutants), the f
 through placement with its own checks (every endpoint constrained, every
 constraint matching, legal macros, connected supplies, the floorplan
 targets), the floorplan check against a bad floorplan, and early sign-off on
-the placed database, and the four-state reset and SLVT share checks. It
-takes about 30 minutes on 12 cores. The four-state check rewrites two RTL
+the placed database, and the four-state reset and SLVT share checks. A
+clean clone of commit ec5ec7a passed it in 25 minutes on 15 cores. The four-state check rewrites two RTL
 constructs that Icarus 13 cannot read (a named assignment pattern and one
 indexed loop) in run-time copies, without changing what they do.
 
@@ -96,6 +112,9 @@ Other targets:
 | `make model` | both Murphi models, outside CI |
 | `make bench`, `make mutants`, `make coverage` | single sign-off checks |
 | `make early` | early sign-off on the placed database |
+| `make clock`, `make grt`, `make route`, `make final`, `make gds` | the later stages, each from the database of the one before |
+| `make views` | hand-off views in `build/views/`: GDS, abstract LEF, Liberty per corner, netlist, SPEF, SDC of both modes |
+| `make signoff` | the layout to GDS, the views, the project's own checks on the final layout, and every group of `signoff run signoff/bpm_tile.toml` |
 | `make scan-shift`, `make xcheck`, `make vt-share` | the project's own checks: scan shift through every chain on the placed netlist, four-state reset simulation, SLVT share; each has a `-test` target that shows it fails on its bad case in `tests/cases/` |
 
 Each stage is rerun only when the content of its inputs changes. `build/`
