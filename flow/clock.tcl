@@ -129,10 +129,9 @@ repair_design_helper
 detailed_placement
 
 # ---- timing repair, setup and hold at both corners
-# The platform bars every cell named *xp*, which takes the HB delay cells
-# too. Hold repair gets them back, since one delay cell replaces two or
-# three buffers on the SRAM inputs and scan links.
-unset_dont_use [get_lib_cells HB*_ASAP7_75t_*]
+# The HB delay cells stay barred with the platform's other *xp* cells, whose
+# pins are hard to reach: run r06 freed them, hold repair placed 9,370
+# HB4xp67, and the first detailed-route iteration left 46,710 violations.
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
