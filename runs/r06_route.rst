@@ -61,3 +61,19 @@ registers.
 
 The project's scan shift simulation passes on the global-route netlist: all
 16 chains (15,282 flops) shift their patterns through in 1,137 cycles.
+
+Detailed route was started on 8 threads and stopped after its first
+iteration, which took 93 minutes and 28 GB and left 46,710 violations. The
+likely cause is the 9,370 HB4xp67 delay cells that hold repair placed once
+clock.tcl freed the HB cells: the platform bars every *xp* cell because
+their pins are hard to reach. The violation report of the router is written
+from its fifth iteration on, so the cause was not confirmed from the
+markers. The next run (r07) keeps the HB cells barred.
+
+The global-route database read again in a session of its own (guides'
+parasitics, propagated clocks) gives a different hold picture from the
+flow's own report at that stage: -47.5 ps at the slow corner and -50.9 ps
+at the fast one, on 461 endpoints, against +2.3 and -0.5 ps. The worst are
+scan links between ring buffer entries of the two classes, whose clock
+gates sit on leaves 108 ps apart (one behind a latency delay buffer). Which
+reading the extracted layout will follow is not known yet.

@@ -86,6 +86,16 @@ stage that measures them.
      - 0
      - placed + 5.2%
      -
+   * - r07
+     - 592568e, flow e924943
+     - r06 placement, HB delay cells barred in hold repair
+     - global route
+     - -54.3
+     - -338.4
+     - -14.0
+     - 0
+     - placed + 5.8%
+     -
 
 2. Records
 ==========
@@ -99,3 +109,4 @@ stage that measures them.
 * r05: r05_clock.rst, with the clock tree summary in r05_clock/.
 * r06: r06_route.rst, with the clock tree, global route and placement
   picture in r06_route/.
+* r07: r07_route.rst, with the global route summary in r07_route/.

@@ -17,16 +17,20 @@ models, constraints, flow library and sign-off configuration.
 The RTL is frozen at commit 592568e. The tile is placed, clocked and
 globally routed, not signed off. Run r06 (RTL 592568e, flow of commit
 a39dd46) met setup and hold after the clock tree and reached global route
-with no overflow; its detailed route and the full sign-off
-(`make signoff`) have not completed. The figures below come from run r06
-and from the function sign-off of commit 7e5f03f and later. Runs are
+with no overflow, but its detailed route was stopped after the first
+iteration with 46,710 violations, most likely from the 9,370 HB delay
+cells of its hold repair. Run r07 (flow of commit e924943) bars those cells
+again and reached global route with no overflow; neither run has been
+through detailed route, so the full sign-off (`make signoff`) has not run.
+The figures below come from runs r06 and r07 and from the function sign-off
+of commit 7e5f03f and later. Runs are
 recorded in [runs/runs.rst](runs/runs.rst), and every open item stands in
 [signoff/pending](signoff/pending).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | placement WNS 0.0 ps (ideal clocks); clock tree +0.2 ps; global route -50.8 ps, TNS -506.8 ps (open) | run r06 |
-| Hold, fast corner | met | clock tree +8.6 ps (10 ps repair margin); global route -0.5 ps (open) | run r06 |
+| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | placement WNS 0.0 ps (ideal clocks); clock tree +1.1 ps; global route -54.3 ps, TNS -338.4 ps (open) | runs r06, r07 |
+| Hold, fast corner | met | clock tree -18.2 ps at the pool SRAM write data, 14,620 hold buffers; global route -14.0 ps, TNS -317.9 ps (open) | run r07 |
 | Burst acquires a cycle | at least 1.0 | 1.000 | testbench workload run |
 | Burst releases a cycle | at least 1.0 | 1.000 | testbench workload run |
 | Acquire latency | at most 8 cycles | 6 cycles | testbench workload run |
@@ -38,14 +42,16 @@ recorded in [runs/runs.rst](runs/runs.rst), and every open item stands in
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off mutants check |
 | Core clock skew, ring port registers against the mean | within 58.1 ps | skew 62.0 ps slow, 37.4 ps fast; ports within 32.6 ps slow, 20.9 ps fast | run r06, clock stage |
-| Global route | no overflow | 0 overflow, 26.7% of the routing resources | run r06 |
+| Global route | no overflow | 0 overflow, 26.8% of the routing resources | run r07 |
+| Detailed route | no violation | 46,710 violations after the first iteration, stopped (open) | run r06 |
 | Slew, parasitics, IR drop, DRC, LVS, antennas | per the limits | not run | |
 
 Closed: the function checks (lock, design, bench, coverage, mutants), the
 protocol models as far as section 13 of the specification lists them, the
-throughput and latency goals, clock-tree setup and hold, and global route.
-Open: the cell count, utilization, setup after global route, and every check
-from detailed route on.
+throughput and latency goals, setup after the clock tree, and global route
+without overflow. Open: the cell count, utilization, hold at the pool SRAM
+write data, setup after global route, detailed route and every check after
+it.
 
 ## Known weaknesses
 
@@ -68,8 +74,8 @@ from detailed route on.
 - The clock stage's repair_design does not build the scan enable tree, even
   with fresh estimates; route_pre.tcl builds it before global route. The
   cause is not known.
-- Scan links between flops of different leaf clock nets take most of the
-  9,371 hold buffers of run r06 (+5.2% area). Reordering the chains by leaf
+- Scan links between flops of different gated clock branches take most of
+  the 14,620 hold buffers of run r07 (+5.8% area). Reordering the chains by leaf
   net after the tree was tried on a database of run r05, but timing after
   the reorder did not finish in eight minutes and the cause was not found.
 - The ring port registers are not yet held to the edge strips, and the
