@@ -129,9 +129,11 @@ repair_design_helper
 detailed_placement
 
 # ---- timing repair, setup and hold at both corners
-# The HB delay cells stay barred with the platform's other *xp* cells, whose
-# pins are hard to reach: run r06 freed them, hold repair placed 9,370
-# HB4xp67, and the first detailed-route iteration left 46,710 violations.
+# The platform bars every cell named *xp*, which takes the HB delay cells
+# too. Hold repair gets them back: without them it stopped at -18 ps on the
+# pool SRAM write data (run r07), with them it met hold (run r06), and the
+# router counted as many violations either way.
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_*]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

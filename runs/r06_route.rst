@@ -64,11 +64,14 @@ The project's scan shift simulation passes on the global-route netlist: all
 
 Detailed route was started on 8 threads and stopped after its first
 iteration, which took 93 minutes and 28 GB and left 46,710 violations. The
-likely cause is the 9,370 HB4xp67 delay cells that hold repair placed once
-clock.tcl freed the HB cells: the platform bars every *xp* cell because
-their pins are hard to reach. The violation report of the router is written
-from its fifth iteration on, so the cause was not confirmed from the
-markers. The next run (r07) keeps the HB cells barred.
+9,370 HB4xp67 delay cells that hold repair placed once clock.tcl freed the
+HB cells were suspected, because the platform bars every *xp* cell for its
+hard pin access, so run r07 keeps them barred. Run r07's first iteration
+counted 10,626 violations at 30%, against 10,497 here, so the delay cells
+are not the main cause. The router writes its violation report from the
+fifth iteration on, and the cause is not known. Stopping after the first
+iteration may have been early: later iterations of the router usually take
+a fraction of the first.
 
 The global-route database read again in a session of its own (guides'
 parasitics, propagated clocks) gives a different hold picture from the

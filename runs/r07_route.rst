@@ -4,9 +4,9 @@ r07: hold repair without the HB delay cells
 
 Run r07 repeats the clock stage and global route of run r06 (frozen RTL,
 commit 592568e) with the HB delay cells barred again (flow of commit
-e924943), because the 9,370 HB4xp67 cells of run r06 are the likely cause
-of its 46,710 detailed-route violations. Synthesis, floorplan and placement
-are those of run r06.
+e924943), because the 9,370 HB4xp67 cells of run r06 were suspected of its
+46,710 detailed-route violations. Synthesis, floorplan and placement are
+those of run r06.
 
 The results of the two runs are compared below (ps; global-route slack on
 the guides' parasitics, from runs/r07_route/global_route.txt and
@@ -46,5 +46,7 @@ pins want a few delay cells each, which an ECO on the routed database can
 place where pin access allows. Most of the other hold buffers sit on scan
 links between flops of different gated clock branches.
 
-Detailed route of run r07 was started; whether it finished is stated in
-the run table.
+Detailed route of run r07 was started. Its first iteration counted 10,626
+violations at 30%, about as many as run r06 at that point (10,497), so the
+delay cells were not the main cause of r06's violations. It had not
+finished when this record was written.

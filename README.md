@@ -18,9 +18,12 @@ The RTL is frozen at commit 592568e. The tile is placed, clocked and
 globally routed, not signed off. Run r06 (RTL 592568e, flow of commit
 a39dd46) met setup and hold after the clock tree and reached global route
 with no overflow, but its detailed route was stopped after the first
-iteration with 46,710 violations, most likely from the 9,370 HB delay
-cells of its hold repair. Run r07 (flow of commit e924943) bars those cells
-again and reached global route with no overflow; neither run has been
+iteration (93 minutes, 46,710 violations). Run r07 (flow of commit e924943)
+bars the HB delay cells of r06's hold repair again, on the suspicion that
+their pin access caused the violations, and reached global route with no
+overflow. Its first detailed-route iteration counted about as many
+violations part way through (10,626 at 30%, against 10,497 in r06), so the
+suspicion is not borne out and the cause is open. Neither run has been
 through detailed route, so the full sign-off (`make signoff`) has not run.
 The figures below come from runs r06 and r07 and from the function sign-off
 of commit 7e5f03f and later. Runs are
