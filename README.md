@@ -23,7 +23,8 @@ bars the HB delay cells of r06's hold repair again, on the suspicion that
 their pin access caused the violations, and reached global route with no
 overflow. Its first detailed-route iteration counted about as many
 violations part way through (10,626 at 30%, against 10,497 in r06), so the
-suspicion is not borne out and the cause is open. Neither run has been
+suspicion is not borne out and the cause is open; from commit 8047f39 on the
+flow frees the HB cells again. Neither run has been
 through detailed route, so the full sign-off (`make signoff`) has not run.
 The figures below come from runs r06 and r07 and from the function sign-off
 of commit 7e5f03f and later. Runs are
