@@ -49,5 +49,6 @@ links between flops of different gated clock branches.
 Detailed route of run r07 was started. Its first iteration counted 10,626
 violations at 30%, about as many as run r06 at that point (10,497), so the
 delay cells were not the main cause of r06's violations. It had not
-finished when this record was written. From commit 8047f39 on, the flow frees
+finished when it was stopped, still in its first iteration, because the
+flow had moved on to free the HB cells again. From commit 8047f39 on, the flow frees
 the HB cells for hold repair again.

@@ -109,7 +109,8 @@ through placement with its own checks (every endpoint constrained, every
 constraint matching, legal macros, connected supplies, the floorplan
 targets), the floorplan check against a bad floorplan, and early sign-off on
 the placed database, and the four-state reset and SLVT share checks. A
-clean clone of commit ec5ec7a passed it in 25 minutes on 15 cores. The four-state check rewrites two RTL
+clean clone of commit 85725c5 passed it (8 passed, 0 failed) in 32 minutes
+on 15 cores, with a detailed route running beside it. The four-state check rewrites two RTL
 constructs that Icarus 13 cannot read (a named assignment pattern and one
 indexed loop) in run-time copies, without changing what they do.
 
