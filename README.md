@@ -19,22 +19,21 @@ globally routed, not signed off. Run r06 (RTL 592568e, flow of commit
 a39dd46) met setup and hold after the clock tree and reached global route
 with no overflow, but its detailed route was stopped after the first
 iteration (93 minutes, 46,710 violations). Run r07 (flow of commit e924943)
-bars the HB delay cells of r06's hold repair again, on the suspicion that
-their pin access caused the violations, and reached global route with no
+barred the HB delay cells of r06's hold repair, on the suspicion that their
+pin access caused the violations, and reached global route with no
 overflow. Its first detailed-route iteration counted about as many
 violations part way through (10,626 at 30%, against 10,497 in r06), so the
-suspicion is not borne out and the cause is open; from commit 8047f39 on the
-flow frees the HB cells again. Neither run has been
-through detailed route, so the full sign-off (`make signoff`) has not run.
-The figures below come from runs r06 and r07 and from the function sign-off
-of commit 7e5f03f and later. Runs are
-recorded in [runs/runs.rst](runs/runs.rst), and every open item stands in
-[signoff/pending](signoff/pending).
+suspicion is not borne out and the cause is open. From commit 8047f39 on,
+the flow frees the HB cells again. Neither run has been through detailed
+route, so the full sign-off (`make signoff`) has not run. The figures below
+come from runs r06 and r07 and from the function sign-off of commit 7e5f03f
+and later. Runs are recorded in [runs/runs.rst](runs/runs.rst), and every
+open item stands in [signoff/pending](signoff/pending).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | placement WNS 0.0 ps (ideal clocks); clock tree +1.1 ps; global route -54.3 ps, TNS -338.4 ps (open) | runs r06, r07 |
-| Hold, fast corner | met | clock tree -18.2 ps at the pool SRAM write data, 14,620 hold buffers; global route -14.0 ps, TNS -317.9 ps (open) | run r07 |
+| Hold, fast corner | met | HB cells free: clock tree +8.6 ps (9,370 delay cells), global route -0.5 ps. HB cells barred: clock tree -18.2 ps at the pool SRAM write data (14,620 buffers), global route -14.0 ps (open) | runs r06, r07 |
 | Burst acquires a cycle | at least 1.0 | 1.000 | testbench workload run |
 | Burst releases a cycle | at least 1.0 | 1.000 | testbench workload run |
 | Acquire latency | at most 8 cycles | 6 cycles | testbench workload run |
