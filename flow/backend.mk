@@ -18,7 +18,12 @@ CTS_BUF_LIST  = BUFx12_ASAP7_75t_L
 # extracted wires.
 HOLD_SLACK_MARGIN = 10
 
-CLOCK_SETTINGS = CORNERS PRE_CTS_TCL CTS_BUF_LIST HOLD_SLACK_MARGIN
+# Setup is repaired with 40 ps to spare: global route read 50 ps less setup
+# than the clock stage (runs r06, r08), and with this margin it read
+# -16.5 ps in place of -50.8 (run r12).
+SETUP_SLACK_MARGIN = 40
+
+CLOCK_SETTINGS = CORNERS PRE_CTS_TCL CTS_BUF_LIST HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 
 # ---- global and detailed route
 # Signals stay on M2 to M7 (the platform's MAX_ROUTING_LAYER); M8 and M9

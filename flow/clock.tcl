@@ -139,6 +139,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 3 -digits 1
 repair_timing_helper
+# Hold repair keeps the setup margin, so it stopped short on the pool SRAM
+# write data, whose setup and hold windows leave less than the margin
+# (run r11: -18.6 ps). A second hold pass without the setup margin ends it
+# (run r12: +8.6 ps, 126 buffers).
+repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
