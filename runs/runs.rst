@@ -96,6 +96,56 @@ stage that measures them.
      - 0
      - placed + 5.8%
      -
+   * - r08
+     - 8be33c0
+     - ``make signoff`` from a clean clone; stages as r06
+     - detailed route (running)
+     - -50.8
+     - -506.8
+     - -0.5
+     - 0
+     - placed + 5.2%
+     - 46,710 after iteration 0
+   * - r09
+     - 8be33c0 + trial clock.tcl
+     - r08 placement, delay cells on the pool cache clock gates
+     - global route
+     - -38.4
+     - -128.4
+     - -46.5
+     - 0
+     - placed + 5.3%
+     -
+   * - r10
+     - 8be33c0 + trial CTS_ARGS
+     - r08 placement, -balance_levels (obsolete, same tree)
+     - clock tree, stopped
+     - +0.2
+     - 0.0
+     - +8.6
+     -
+     - placed + 5.2%
+     -
+   * - r11
+     - 8be33c0 + trial backend.mk
+     - r08 placement, 40 ps setup margin in the clock stage
+     - global route
+     - -12.8
+     - -29.8
+     - -21.2
+     - 0
+     - placed + 5.2%
+     -
+   * - r12
+     - 8be33c0 + trial backend.mk, clock.tcl
+     - r11 with a second hold pass without the setup margin
+     - global route
+     - -16.5
+     - -43.9
+     - +0.3
+     - 0
+     - placed + 5.3%
+     -
 
 2. Records
 ==========
@@ -110,3 +160,7 @@ stage that measures them.
 * r06: r06_route.rst, with the clock tree, global route and placement
   picture in r06_route/.
 * r07: r07_route.rst, with the global route summary in r07_route/.
+* r08: r08_signoff.rst, with report excerpts in r08_signoff/.
+* r09 and r10: r09_gate_delay.rst.
+* r11 and r12: r11_setup_margin.rst, with run r12's global route summary
+  in r11_setup_margin/.

@@ -15,46 +15,47 @@ models, constraints, flow library and sign-off configuration.
 ## Status
 
 The RTL is frozen at commit 592568e. The tile is placed, clocked and
-globally routed, not signed off. Run r06 (RTL 592568e, flow of commit
-a39dd46) met setup and hold after the clock tree and reached global route
-with no overflow, but its detailed route was stopped after the first
-iteration (93 minutes, 46,710 violations). Run r07 (flow of commit e924943)
-barred the HB delay cells of r06's hold repair, on the suspicion that their
-pin access caused the violations, and reached global route with no
-overflow. Its first detailed-route iteration counted about as many
-violations part way through (10,626 at 30%, against 10,497 in r06), so the
-suspicion is not borne out and the cause is open. From commit 8047f39 on,
-the flow frees the HB cells again. Neither run has been through detailed
-route, so the full sign-off (`make signoff`) has not run. The figures below
-come from runs r06 and r07 and from the function sign-off of commit 7e5f03f
-and later. Runs are recorded in [runs/runs.rst](runs/runs.rst), and every
-open item stands in [signoff/pending](signoff/pending).
+globally routed, not signed off. Run r08 is the first `make signoff` from a
+clean clone (commit 8be33c0, empty build folder). Its clock tree and global
+route give run r06's figures: setup and hold met after the
+clock tree (+0.2 and +8.6 ps), no overflow at global route, and -50.8 ps of
+setup there on the pool cache clock-gate enables. Its detailed route is
+still running on 8 threads: its first iteration took 88 minutes and left
+46,710 violations, its second 122 minutes and 9,049, and the third was
+under way when this was written, so the views, the project's own checks on the final layout and the full
+sign-off have not run yet. Since run r08 the flow repairs setup with a
+40 ps margin in the clock stage and then hold without it: on run r08's
+placement that took global-route setup from -50.8 to -16.5 ps and
+fast-corner hold from -0.5 to +0.3 ps (trial run r12). No run of that flow
+has gone past global route. The figures below come from run r08 and from the
+function sign-off of commit 7e5f03f and later. Runs are recorded in
+[runs/runs.rst](runs/runs.rst), and every open item stands in
+[signoff/pending](signoff/pending).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | placement WNS 0.0 ps (ideal clocks); clock tree +1.1 ps; global route -54.3 ps, TNS -338.4 ps (open) | runs r06, r07 |
-| Hold, fast corner | met | HB cells free: clock tree +8.6 ps (9,370 delay cells), global route -0.5 ps. HB cells barred: clock tree -18.2 ps at the pool SRAM write data (14,620 buffers), global route -14.0 ps (open) | runs r06, r07 |
+| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | placement WNS 0.0 ps (ideal clocks); clock tree +0.2 ps; global route -50.8 ps, TNS -506.8 ps (open) | run r08 |
+| Hold, fast corner | met | clock tree +8.6 ps (9,371 hold buffers, +5.2% area), global route -0.5 ps (open) | run r08 |
 | Burst acquires a cycle | at least 1.0 | 1.000 | testbench workload run |
 | Burst releases a cycle | at least 1.0 | 1.000 | testbench workload run |
 | Acquire latency | at most 8 cycles | 6 cycles | testbench workload run |
-| Standard cells | about 50,000 | 72,292 after synthesis (open) | run r06 |
-| Utilization | 54% | 49% at placement, before tree and hold buffers (open) | run r06 |
+| Standard cells | about 50,000 | 72,485 after synthesis (open) | run r08 |
+| Utilization | 54% | 49% at placement, before tree and hold buffers (open) | run r08 |
 | SLVT share of instances | at most 35% | 24.4% at placement | CI, `make vt-share` |
 | Scan | 16 chains | 16 stitched (15 on core_clk, 1 on ingress_clk); all 16 shift their pattern through the global-route netlist (15,282 flops) | run r06, `scripts/scan_shift.py` |
 | Control outputs after reset | never unknown | known from release on, four-state Icarus | `make xcheck` |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off mutants check |
-| Core clock skew, ring port registers against the mean | within 58.1 ps | skew 62.0 ps slow, 37.4 ps fast; ports within 32.6 ps slow, 20.9 ps fast | run r06, clock stage |
-| Global route | no overflow | 0 overflow, 26.8% of the routing resources | run r07 |
-| Detailed route | no violation | 46,710 violations after the first iteration, stopped (open) | run r06 |
+| Core clock skew, ring port registers against the mean | within 58.1 ps | skew 62.0 ps slow, 37.4 ps fast; ports within 32.6 ps slow, 20.9 ps fast | run r06, clock stage (run r08's clock stage gave the same slack; its tree was not reported) |
+| Global route | no overflow | 0 overflow, 26.7% of the routing resources | run r08 |
+| Detailed route | no violation | 46,710 violations after iteration 0, 9,049 after iteration 1, still running (open) | run r08 |
 | Slew, parasitics, IR drop, DRC, LVS, antennas | per the limits | not run | |
 
 Closed: the function checks (lock, design, bench, coverage, mutants), the
 protocol models as far as section 13 of the specification lists them, the
 throughput and latency goals, setup after the clock tree, and global route
-without overflow. Open: the cell count, utilization, hold at the pool SRAM
-write data, setup after global route, detailed route and every check after
-it.
+without overflow. Open: the cell count, utilization, setup and hold after
+global route, detailed route and every check after it.
 
 ## Known weaknesses
 
@@ -78,9 +79,22 @@ it.
   with fresh estimates; route_pre.tcl builds it before global route. The
   cause is not known.
 - Scan links between flops of different gated clock branches take most of
-  the 14,620 hold buffers of run r07 (+5.8% area). Reordering the chains by leaf
+  the 9,371 hold buffers of run r08 (+5.2% area). Reordering the chains by leaf
   net after the tree was tried on a database of run r05, but timing after
   the reorder did not finish in eight minutes and the cause was not found.
+- The tree reaches the pool cache clock gates about 100 ps before the
+  register mean (run r08: 394.5 and 415.3 ps against 503.5 ps at global
+  route), which is what the gate-enable setup misses come from. Delay cells
+  on the gates' clocks (run r09) delayed the gated registers as well and
+  broke hold; the tree builder's -balance_levels is obsolete in this
+  OpenROAD (run r10).
+- Detailed route is slow and crowded on M2: run r08's first iteration took
+  88 minutes and left 46,710 violations, 68% of them on M2, while global
+  route used 40.7% of M2 and 9.4% of M5. The platform's global-route
+  adjustment is 0.25 on every layer; a larger one on M2 is untried.
+- Run r08 synthesised 72,485 cells where run r06's record gives 72,292 for
+  the same synthesis inputs; the clock stage slack of both runs is the
+  same to the picosecond. The difference is not explained.
 - The ring port registers are not yet held to the edge strips, and the
   floorplan stage removes 160 flops as dead logic that have not been
   identified.
