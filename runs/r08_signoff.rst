@@ -45,5 +45,7 @@ What the next run changes
   it (runs r11 and r12, now in the flow).
 * Detailed route is most of the time. It is crowded on M2 at global route
   already (40.7%, against 9.4% on M5 and 0.2% on M7), and most of the
-  router's violations are on M2; a larger global-route adjustment on M2,
-  set in route_pre.tcl, is the next thing to judge at global route.
+  router's violations are on M2. Larger global-route adjustments on M2
+  and M3 (trial run r13) halved the M2 demand at global route for 15% more
+  vias and 14.5 ps of setup; a detailed route with them is the next
+  measure.

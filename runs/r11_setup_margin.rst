@@ -1,6 +1,6 @@
-======================================================
-r11 and r12: a setup margin for the clock stage repair
-======================================================
+=====================================================================
+r11 to r13: a setup margin for the clock stage, and layer adjustments
+=====================================================================
 
 Global route reads setup about 50 ps worse than the clock stage (runs r06
 and r08: +0.2 ps after the clock stage's repair, -50.8 ps at global route,
@@ -83,3 +83,40 @@ no overflow (26.69% of the resources, M2 at 40.70%). The clock stage took
 Both changes of run r12 are taken into the flow (flow/backend.mk,
 flow/clock.tcl), with no other change to the clock stage. No run of the
 committed flow has yet gone past global route.
+
+Run r13 (not adopted yet)
+=========================
+
+Run r13 redid only the global route of run r12, with global-route layer
+adjustments set in route_pre.tcl (M2 0.65, M3 0.5, M4 to M7 0.15, in place
+of the platform's 0.25 on every layer), to take wires off M2, where most of
+run r08's detailed-route violations lie. The change is not committed.
+
+.. list-table:: Global route, r12 against r13
+   :header-rows: 1
+
+   * - Figure
+     - r12
+     - r13
+   * - M2 demand (usage)
+     - 310,274 (40.70%)
+     - 160,470 (48.89%)
+   * - M3, M4, M5, M6, M7 demand
+     - 363,415; 286,545; 79,271; 214,892; 1,082
+     - 291,918; 371,159; 152,217; 273,535; 6,917
+   * - Overflow
+     - 0
+     - 0
+   * - Wirelength (um), vias
+     - 889,750; 812,210
+     - 892,419; 932,203
+   * - slow setup WNS, TNS (ps)
+     - -16.5, -43.9
+     - -31.0, -74.0
+   * - fast hold WNS, TNS (ps)
+     - +0.3, 0.0
+     - -0.1, -0.1
+
+M2 carries half the wire at the cost of 15% more vias and 14.5 ps of setup
+on the worst clock-gate enable. Whether it shortens detailed route is not
+known until a route runs with it.

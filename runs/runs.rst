@@ -146,6 +146,16 @@ stage that measures them.
      - 0
      - placed + 5.3%
      -
+   * - r13
+     - 8be33c0 + trial route_pre.tcl
+     - r12 clock stage, global-route adjustments M2 0.65, M3 0.5, above 0.15
+     - global route
+     - -31.0
+     - -74.0
+     - -0.1
+     - 0
+     - placed + 5.3%
+     -
 
 2. Records
 ==========
@@ -162,5 +172,5 @@ stage that measures them.
 * r07: r07_route.rst, with the global route summary in r07_route/.
 * r08: r08_signoff.rst, with report excerpts in r08_signoff/.
 * r09 and r10: r09_gate_delay.rst.
-* r11 and r12: r11_setup_margin.rst, with run r12's global route summary
+* r11 to r13: r11_setup_margin.rst, with run r12's global route summary
   in r11_setup_margin/.

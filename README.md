@@ -91,7 +91,9 @@ global route, detailed route and every check after it.
 - Detailed route is slow and crowded on M2: run r08's first iteration took
   88 minutes and left 46,710 violations, 68% of them on M2, while global
   route used 40.7% of M2 and 9.4% of M5. The platform's global-route
-  adjustment is 0.25 on every layer; a larger one on M2 is untried.
+  adjustment is 0.25 on every layer. Larger ones on M2 and M3 halved the
+  M2 demand at global route, for 15% more vias and 14.5 ps of setup (trial
+  run r13); their effect on detailed route is not measured.
 - Run r08 synthesised 72,485 cells where run r06's record gives 72,292 for
   the same synthesis inputs; the clock stage slack of both runs is the
   same to the picosecond. The difference is not explained.
