@@ -58,7 +58,8 @@ clock_inputs     = flow/config.mk flow/clock_pre.tcl flow/clock.tcl flow/hold_tr
                    flow/layer_rc_table.tcl $(SDC)
 grt_inputs       = flow/config.mk flow/route_pre.tcl flow/route_post.tcl flow/layer_rc_table.tcl
 route_inputs     = flow/config.mk flow/route_detail_pre.tcl
-eco_inputs       = flow/config.mk flow/eco.tcl flow/hold_trim.tcl flow/layer_rc_table.tcl
+eco_inputs       = flow/config.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_reroute.tcl \
+                   flow/eco_route.tcl flow/hold_trim.tcl flow/stage_slack.tcl flow/layer_rc_table.tcl
 final_inputs     = flow/config.mk flow/layer_rc_table.tcl
 gds_inputs       = flow/config.mk
 
@@ -133,8 +134,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs $(STAMPS)/grt.done
 
 # ---- timing ECO on the routed database
 # flow/eco.tcl repairs the routed database (5_3_fillcell.odb) on extracted
-# wires and reroutes the nets that it changed. Its result replaces
-# 5_route.odb, which the final stage reads.
+# wires and reroutes the nets that it changed, each step in an OpenROAD
+# session of its own. Its result replaces 5_route.odb, which the final stage
+# reads.
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(STAMPS)/route.done
 	$(FLOW_RUN) $(call settings,$(ECO_SETTINGS)) RUN_LOG_NAME_STEM=5_4_eco \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl

@@ -1,352 +1,69 @@
 # ==============================================================================
-# eco.tcl : timing ECO on the routed database
+# eco.tcl : timing ECO on the routed database, in sessions of their own
 # ==============================================================================
+# Run through the flow's environment (make run). This session loads no
+# design: it starts one OpenROAD session for each step, each with the flow's
+# own command line (OPENROAD_CMD) and its log in LOG_DIR, and stops on the
+# first that fails.
+#
+#   5_4_eco_in     flow/eco_extract.tcl: OpenRCX on 5_3_fillcell.odb, slack
+#   5_4_eco_repair flow/eco_repair.tcl: repair on extracted wires and the
+#                  route of the changed nets, 5_4_eco.odb
+#   5_4_eco_1..3   flow/eco_reroute.tcl: the nets that the last route left
+#                  with violations, routed again, while any are left
+#   5_4_eco_out    flow/eco_extract.tcl: OpenRCX on 5_4_eco.odb, slack
+#
+# Extraction never shares a session with a step that writes the database,
+# since OpenRCX encodes every wire again (flow/eco_extract.tcl). A second
+# detailed_route in one session stops with DRT-0053 (run r22d), so each
+# route has a session of its own as well.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] stage_slack.tcl]
-load_design 5_3_fillcell.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+set here [file dirname [file normalize [info script]]]
 
-set block [ord::get_db_block]
-
-# ---- parasitics
-# Placement estimates first, so that the resizer has a state to update, and
-# the extracted SPEF over them for every corner.
-proc eco_read_spef {spef} {
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+proc eco_session {stem script settings} {
+  set log $::env(LOG_DIR)/$stem.log
+  set assignments {}
+  foreach {name value} $settings { lappend assignments $name=$value }
+  set start [clock seconds]
+  set failed [catch {exec env {*}$assignments {*}$::env(OPENROAD_CMD) -no_splash $script >& $log} message]
+  set took [expr {[clock seconds] - $start}]
+  puts [format "eco: %s (%s) took %d min %02d s" $stem [file tail $script] \
+          [expr {$took / 60}] [expr {$took % 60}]]
+  if {$failed} {
+    puts [exec tail -n 30 $log]
+    error "eco: $stem failed ($message), log $log"
   }
 }
 
-# One OpenRCX extraction, read for each corner. Nets that the repair makes or
-# changes fall back to placement estimates until the route is extracted again.
-proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
-  write_spef $spef
-  eco_read_spef $spef
-  puts "eco $name: [sta::max_slew_violation_count] slew and\
-        [sta::max_capacitance_violation_count] capacitance violations"
-}
-
-eco_extract in
-stage_slack eco_in
-
-# ---- snapshot of cells and nets
-# Fillers are taken out first, so that they count neither as removed cells
-# nor as pins, and the repair has room for its new cells.
-remove_fillers
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+proc nets_in {file} {
+  if {![file exists $file]} {
+    error "eco: $file is missing"
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
+  set in [open $file]
+  set nets [split [string trim [read $in]] \n]
+  close $in
+  return [lsearch -all -inline -not -exact $nets {}]
 }
 
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+set reports $::env(REPORTS_DIR)
+file delete {*}[glob -nocomplain $reports/5_4_eco*_nets.txt]
+
+eco_session 5_4_eco_in $here/eco_extract.tcl {ECO_DB 5_3_fillcell.odb ECO_STAGE eco_in}
+eco_session 5_4_eco_repair $here/eco_repair.tcl {}
+
+set nets_file $reports/5_4_eco_nets.txt
+foreach round {1 2 3} {
+  if {[llength [nets_in $nets_file]] == 0} break
+  eco_session 5_4_eco_$round $here/eco_reroute.tcl \
+    [list ECO_ROUND $round ECO_NETS $nets_file]
+  set nets_file $reports/5_4_eco_${round}_nets.txt
+}
+set left [nets_in $nets_file]
+if {[llength $left] > 0} {
+  puts "eco: the route left violations on [llength $left] nets after three\
+        further rounds: [join $left { }]"
+} else {
+  puts "eco: the route left no violations"
 }
 
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set nets_before [$net getName] [net_pins $net]
-}
-
-# ---- masters for new cells
-# The route skips pin access and reads the access points that the route stage
-# stored. With its own pin access, the router of run r22c crashed as it wrote
-# the access points back (dbITerm::setAccessPoint, signal 11). A new or
-# resized cell borrows those of a placed cell of its master, and the repair
-# and the hold-cell trim are kept to masters that are placed already.
-set placed_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set placed_masters [[$inst getMaster] getName] 1
-}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] ne "CORE" || [dict exists $placed_masters [$master getName]]} continue
-    set cells [get_lib_cells -quiet */[$master getName]]
-    if {[llength $cells] > 0} { set_dont_use $cells }
-  }
-}
-
-# ---- hold cells that hold the setup of their paths
-# The clock stage's trim (flow/hold_trim.tcl), now on extracted wires, to the
-# ECO's own margins.
-source [file join [file dirname [info script]] hold_trim.tcl]
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 5}]
-trim_hold_cells $setup_margin $hold_margin [dict keys $placed_masters]
-# replace_cell leaves the parasitics state stale for the resizer (EST-0104 in
-# repair_design); the nets keep their wires, so the same SPEF is read again.
-eco_read_spef $::env(RESULTS_DIR)/5_4_eco_in.spef
-
-# ---- repair: design rules, setup, then hold
-# No incremental global route runs beside the repair: on run r22 it stopped
-# setup repair at its first move (GRT-0703, no routed segment reaches a pin
-# of a changed net). The changed nets get new guides from a global route
-# after the repair instead.
-set design_args [list -verbose]
-lappend design_args -slew_margin $::env(ECO_SLEW_MARGIN)
-if {[info exists ::env(CAP_MARGIN)]}  { lappend design_args -cap_margin  $::env(CAP_MARGIN) }
-repair_design {*}$design_args
-
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-
-# ---- legalise the new and resized cells
-# Every other cell is locked, so that no routed cell moves, and released
-# afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ---- wires of the changed nets
-# Every net whose pins were added, removed, moved or resized loses its wire,
-# and all other wires stay.
-set changed_cells [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} continue
-  dict set changed_cells $name 1
-}
-set removed 0
-foreach name [dict keys $cells_before] {
-  if {[$block findInst $name] eq "NULL"} { incr removed }
-}
-
-set changed_nets 0
-set new_nets 0
-set to_route 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $nets_before $name]} {
-    incr new_nets
-    set dirty 1
-  } else {
-    set dirty [expr {[dict get $nets_before $name] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-      if {$dirty} break
-      set dirty [dict exists $changed_cells [[$iterm getInst] getName]]
-    }
-  }
-  if {$dirty} {
-    incr changed_nets
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  if {[$net getWire] eq "NULL" && [$net getTermCount] > 1} {
-    incr to_route
-  }
-}
-puts "eco: [dict size $changed_cells] new, resized or moved cells, $removed removed"
-puts "eco: $changed_nets changed nets ($new_nets new), $to_route nets to route"
-
-# ---- guides
-# A global route of the whole block, with the global-route stage's layer
-# adjustments (flow/route_pre.tcl), gives the unwired nets their guides. The
-# nets that keep their wires drop theirs below.
-set_global_routing_layer_adjustment M2 0.65
-set_global_routing_layer_adjustment M3 0.5
-set_global_routing_layer_adjustment M4-M7 0.15
-global_route -congestion_iterations 30 -verbose
-
-# ---- access points of new and resized cells
-# A cell borrows the access points of a placed cell of the same master and
-# orientation at the same offset to the M1 and M2 tracks, which is how the
-# router groups its cells. A cell without such a twin takes one at the other
-# M1 offset. A resized cell still points to the access points of its old
-# master and borrows as well.
-proc track_pitch {block level} {
-  foreach grid [$block getTrackGrids] {
-    set layer [$grid getTechLayer]
-    if {[$layer getRoutingLevel] != $level} continue
-    if {[$layer getDirection] eq "VERTICAL"} {
-      return [lindex [$grid getGridPatternX 0] 2]
-    }
-    return [lindex [$grid getGridPatternY 0] 2]
-  }
-  error "eco: no track grid on routing level $level"
-}
-set pitch_x [track_pitch $block 1]
-set pitch_y [track_pitch $block 2]
-
-proc access_key {inst dx} {
-  lassign [$inst getLocation] x y
-  return [list [[$inst getMaster] getName] [$inst getOrient] \
-            [expr {($x + $dx) % $::pitch_x}] [expr {$y % $::pitch_y}]]
-}
-
-proc has_access {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set points [$iterm getPrefAccessPoints]
-    if {[llength $points] == 0} { return 0 }
-    foreach point $points {
-      if {[[$point getMPin] getMaster] ne [$inst getMaster]} { return 0 }
-    }
-  }
-  return 1
-}
-
-set twins [dict create]
-set borrowers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  if {![has_access $inst]} {
-    lappend borrowers $inst
-  } elseif {[$inst getPinAccessIdx] >= 0} {
-    dict set twins [access_key $inst 0] $inst
-  }
-}
-set shifted 0
-foreach inst $borrowers {
-  set key [access_key $inst 0]
-  if {![dict exists $twins $key]} {
-    set key [access_key $inst [expr {$pitch_x / 2}]]
-    incr shifted
-  }
-  if {![dict exists $twins $key]} {
-    error "eco: no placed twin of [$inst getName] ([[$inst getMaster] getName])"
-  }
-  set twin [dict get $twins $key]
-  $inst setPinAccessIdx [$twin getPinAccessIdx]
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-    foreach point [[$twin findITerm [[$iterm getMTerm] getName]] getPrefAccessPoints] {
-      $iterm setAccessPoint [$point getMPin] $point
-    }
-  }
-}
-puts "eco: [llength $borrowers] cells borrow access points, $shifted from the other M1 offset"
-
-# ---- hold the untouched wiring
-# The router takes up every net that has route guides and treats a regular
-# wire as its own to move. For the route, each net that keeps its wire
-# becomes a special net with the same shapes as special wires, so that it is
-# a fixed obstacle, and loses its guides. Its wire is set aside and put back
-# unchanged afterwards.
-proc wire_shapes {wire} {
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set shapes {}
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        lappend shapes [list $via {*}[$shape getViaXY]]
-      } else {
-        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-  return $shapes
-}
-
-proc hold_wired_nets {block} {
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set special_wire [odb::dbSWire_create $net ROUTED]
-    foreach shape [wire_shapes $wire] {
-      odb::dbSBox_create $special_wire {*}$shape COREWIRE
-    }
-    $wire detach
-    $net clearGuides
-    $net setSpecial
-    lappend held $net $wire
-  }
-  puts "eco: [expr {[llength $held] / 2}] nets held"
-  return $held
-}
-
-proc release_held_nets {held} {
-  foreach {net wire} $held {
-    foreach special_wire [$net getSWires] {
-      odb::dbSWire_destroy $special_wire
-    }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      error "eco: the router wired the held net [$net getName]"
-    }
-    $wire attach $net
-  }
-}
-
-# The nets named in a router DRC report
-proc violation_nets {report} {
-  set nets [dict create]
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach source [lrange [split [string trim $line]] 1 end] {
-      if {[string match net:* $source]} { dict set nets [string range $source 4 end] 1 }
-    }
-  }
-  close $file
-  return [dict keys $nets]
-}
-
-# ---- detailed route of the changed nets
-# One route in this session: a second detailed_route in the same session
-# stops with DRT-0053 (run r22d). The nets that the route's DRC report names
-# are listed for a further route in a session of its own.
-set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-set route_args [list -output_drc $report -verbose 1 -no_pin_access]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-set held [hold_wired_nets $block]
-set route_start [clock seconds]
-detailed_route {*}$route_args
-set route_time [expr {[clock seconds] - $route_start}]
-release_held_nets $held
-puts [format "eco: detailed route took %d min %02d s" \
-        [expr {$route_time / 60}] [expr {$route_time % 60}]]
-set nets [violation_nets $report]
-puts "eco: the route left violations on [llength $nets] nets: [join $nets { }]"
-
-# ---- fillers, supplies and checks
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-
-# ---- slack after the ECO, on the new route
-eco_extract out
-stage_slack eco_out
+eco_session 5_4_eco_out $here/eco_extract.tcl {ECO_DB 5_4_eco.odb ECO_STAGE eco_out}
