@@ -1925,6 +1925,77 @@ endpoints: sign-off extracts at a maximum and a minimum RC corner, the flow
 at one. The setup margin covers that 9.1 ps. Hold is repaired to 5 ps, and
 run r21 moved from the flow's +0.5 ps at FF to a sign-off hold that met.
 
+12.11 Routed ECO
+----------------
+
+The ECO (``make eco``, ``flow/eco.tcl``) is the last scripted stage before
+the final one. It repairs what the routed database still misses on
+extracted wires and routes only the nets that it changes. Each step runs in
+an OpenROAD session of its own, started by ``flow/eco.tcl``:
+
+.. list-table:: ECO sessions
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Log
+     - Script
+     - Step
+   * - ``5_4_eco_in``
+     - ``flow/eco_extract.tcl``
+     - OpenRCX on ``5_3_fillcell.odb``, the SPEF and the slack rows; the
+       database is not written
+   * - ``5_4_eco_repair``
+     - ``flow/eco_repair.tcl``
+     - hold-cell trim, design, setup and hold repair on the SPEF, legalizing
+       with every other cell locked, new guides, the route of the changed
+       nets, ``5_4_eco.odb``
+   * - ``5_4_eco_1`` to ``_3``
+     - ``flow/eco_reroute.tcl``
+     - while the last route's DRC report names nets: those nets lose their
+       wires and are routed again
+   * - ``5_4_eco_out``
+     - ``flow/eco_extract.tcl``
+     - OpenRCX on ``5_4_eco.odb``, the slack rows
+
+Extraction never shares a session with a step that writes the database.
+OpenRCX orders every net's wire again as it extracts, as one chain through
+its vias. The shapes in the database stay the same, but the DEF written from
+that encoding leaves out the extension of a segment at a via in the middle
+of a chain, and so does the GDS streamed from it. Run r22e extracted in the
+session that wrote ``5_4_eco.odb``: of 15,493 nets whose encoding changed,
+14,832 kept their shapes exactly, and sign-off found 25,337 V1 enclosure
+markers spread over the die, 31,403 lines from its router check and 4 M2
+slivers missing from the GDS, where run r18, without an ECO, passed all
+three. The sliver at (180.696, 72.315) um lies on net16330, which the ECO
+did not change: the database holds its M2 segment to x = 180.699 um, and
+the chain ``( 180513 72315 ) ( 180690 * ) ( 180693 * 0 )`` ends the streamed
+path at 180.693 um.
+
+The route holds every net that keeps its wire. Such a net becomes a special
+net for the route, with its shapes as special wiring and without guides,
+and its own wire object is set aside and put back unchanged afterwards, so
+that the router sees it as a fixed obstacle and cannot move it. Left as a
+regular net with its guides, an untouched net is taken up by the router
+again: run r22f's first iteration counted 1,129,427 violations at 30% before
+it was stopped. The route skips pin access and reads the access points that
+the route stage stored; a new or resized cell borrows those of a placed cell
+of its master with the same orientation and track offset, since the
+router's own pin access crashed as it wrote its points back (run r22c).
+
+A detailed route that ends with violations names their nets in its DRC
+report. Those nets, the ECO's and the held ones alike, lose their wires and
+are routed again in a further session, since a second ``detailed_route`` in
+one session stops with DRT-0053 (run r22d). At most three such rounds run;
+what they leave is left for sign-off to report.
+
+The held wiring has one known cost. Against special wiring the router
+keeps neither corner spacing nor the M5 end-of-line rules, and its report
+then names nothing: on run r22's database (run r22g) the ECO's route and one
+round ended with no violation in the router's report, while sign-off's
+routing check found 28 lines (corner spacing on M2 and M4, end-of-line on
+M5) between new routes and held wires, and the deck 6 markers at the same
+places. This stays open in ``signoff/pending``.
+
 13. Protocol models
 ===================
 

@@ -23,16 +23,18 @@ close $file
 if {[llength $names] == 0} {
   error "$stem: $::env(ECO_NETS) names no net"
 }
+# The router's report writes names without the escapes that the database
+# keeps in some of them (bus indices, and the hierarchy divider in the names
+# of nets at the top), so names are looked up with the escapes removed.
+set lookup [dict create]
+foreach net [$block getNets] {
+  dict set lookup [string map {\\ {}} [$net getName]] $net
+}
 foreach name $names {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    # The router's report writes names without the escapes that the
-    # database keeps in bus indices.
-    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$net eq "NULL"} {
+  if {![dict exists $lookup $name]} {
     error "$stem: the database has no net '$name'"
   }
+  set net [dict get $lookup $name]
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     error "$stem: '$name' is a supply or special net"
   }

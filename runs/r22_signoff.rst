@@ -303,3 +303,60 @@ It was stopped there, 24 minutes in. The router takes up every net with
 guides as its own to route, so an ECO route needs the untouched nets as
 fixed obstacles that it checks every rule against, which neither the
 held special nets nor the plain wires give it yet.
+
+r22g: the ECO in sessions of its own
+====================================
+
+A trial in run r22's clone, outside ``make signoff``, on 4 threads beside
+run r23: the ECO of commit 12f6c94 on run r22's routed database, then the
+final stage and the GDS of the flow, and ``signoff run
+signoff/bpm_tile.toml --only routing,drc,lvs -j 3``.
+
+Run r22e's sign-off misses had a cause that its record above gets wrong.
+OpenRCX, which the ECO ran in the session that wrote ``5_4_eco.odb``,
+orders every net's wire again as it extracts, as one chain through its
+vias. A dump of every wire of ``5_3_fillcell.odb`` and of run r22e's
+``5_4_eco.odb``, shape by shape, found 15,493 nets encoded differently:
+661 of them are the ECO's, and the other 14,832 have exactly the same
+shapes. A DEF written from ``5_3_fillcell.odb`` after ``extract_parasitics``
+shows the chain encoding; one written without it does not. The chains
+lose the M2 extension at vias in the middle of a path once streamed, and
+the missing shape at (180.696, 72.315) um lies on net16330, which the ECO
+did not change. The ECO therefore extracts in sessions of its own now
+(``flow/eco_extract.tcl``), and the nets that a route leaves with
+violations are routed again in further sessions (``flow/eco_reroute.tcl``).
+
+::
+
+  eco_in     setup -46.2   hold FF -32.4   119 slew violations   (3 min 50 s)
+  eco_repair hold_trim 86 cells, 5 buffers for slew, 501 hold buffers,
+             592 cells and 1,181 nets changed, 80,347 nets held
+             route: 706 violations after iteration 0, 5 after iteration 30,
+             45 min 06 s on 4 threads beside run r23's route (54 min 22 s the session)
+  eco_1      4 nets rerouted (cw_in_flit[103], net13696, u_pool_manager/_03555_,
+             u_pool_manager/net8694): 0 violations, 3 min 30 s (6 min 19 s the session)
+  eco_out    setup +10.7   hold FF +3.9   0 slew and 0 capacitance violations
+
+Sign-off's three layout checks on the result:
+
+::
+
+  PASS  lvs          7 of 7 items passed, 286 s
+  FAIL  routing      5 of 9 items passed, 2350 s
+          fail rules/Corner_Spacing/M2: 17 ...
+          fail rules/Corner_Spacing/M4: 3 ...
+          fail rules/Lef58EolKeepOut/M5: 6 ...
+          fail rules/Lef58SpacingEndOfLine/M5: 2 ...
+  FAIL  drc          3 of 5 items passed, 3819 s
+          fail rule/M2.S.6: 2 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (24.36, 141.38) in bpm_tile, (27.17, 139.49) in bpm_tile
+          fail rule/M5.S.2: 4 of 'Min. vertical spacing between M5 : 40nm' at (4.76, 94.83) in bpm_tile, (4.76, 94.87) in bpm_tile, (7.12, 91.80) in bpm_tile and 1 more
+          note: the deck ran on 75 of the die's 374 windows; --seed draws others
+
+LVS passed: no short and no shape missing from the GDS. The V1 enclosure
+markers, the M3 corner spacing and the 31,403 routing lines of run r22e
+are gone. What is left are 28 routing lines in 4 rules, each between a net
+that the ECO routed and a wire that it held (u_pool_manager/net16510, a new
+net, against five untouched nets, for example), and the deck's markers at
+the same places. The ECO's router reported no violation after its round,
+so it does not keep corner spacing and the M5 end-of-line rules against
+special wiring; the held-net route stays the open cause.
