@@ -377,32 +377,35 @@ for this reason.
 11. Known weaknesses
 ====================
 
-The tile is not signed off. The points below are open in run r14, each
-with its figure from the sign-off of that run.
+The tile is not signed off. The points below stand in its latest sign-off
+runs: run r22e for timing, power and the electrical limits, and run r22g, a
+trial of the present ECO on run r22's routed database, for the layout
+checks. The run table in ``runs/runs.rst`` names later runs.
 
-.. list-table:: Open points, run r14
+.. list-table:: Open points
    :header-rows: 1
    :widths: 30 70
 
    * - Point
      - Effect on the chip
-   * - Setup inside, func, SS
-     - -32.0 ps on three pool cache clock-gate enables, whose gates the
-       tree clocks about 100 ps before the register mean. Internal only.
-   * - Output setup, func, SS
-     - -57.1 ps at ``cw_out_flit[115]``, whose register drives its pin
-       through a weak scan-flop output. The output leaves its budget late
-       by that much until it is repaired.
+   * - Routing rules after the ECO
+     - 28 lines of corner spacing (M2, M4) and end-of-line spacing (M5)
+       between routes of the timing ECO and wires that it held (run r22g),
+       with 6 deck markers at the same places. Internal to the tile; the
+       GDS is not clean until they are routed again.
    * - Hold, FF
-     - -6.7 ps on 20 write-data pins of one pool SRAM, in both modes.
-       Internal only.
-   * - Slew
-     - 20 pins over the 0.32 ns limit, worst 0.419 ns, among them the
-       output drivers of ``cw_out_flit[115]`` and ``cw_out_flit[31]``
-   * - Clock slew, TT
-     - 7 of 15,288 register clock pins over 60 ps, worst 101.3 ps
+     - Met with +3.9 ps on the write data of a portal SRAM (run r22e), an
+       estimate on the typical-only SRAM views. On this kit, hold inside a
+       block has been read 4 to 6 ps worse in flat timing of a parent than
+       in the block alone; this tile has not been timed inside a parent,
+       so the parent should time these paths flat.
+   * - Setup, SS
+     - Met with +13.4 ps at the ring input ``cw_in_flit[121]`` (run r22e),
+       whose register sits beside its pin behind hold delay cells. The
+       input budget of section 6 holds with that slack and no more.
    * - SRAM views
-     - Typical only (section 10)
+     - Typical only (section 10): every SRAM timing and power figure is an
+       estimate.
    * - Physical checks
      - The kit has no LVS deck, so connectivity was checked by tracing
        metal to the pins, and no antenna rules, so antennas are not
@@ -411,8 +414,8 @@ with its figure from the sign-off of that run.
      - Progress on a four-stop ring has no result. Deadlock freedom there
        is checked only in a reduced model (one tag, no reset skew).
 
-Four mutants of the RTL survive the tests. One of them, the reset of a
-FIFO synchronizer bit, changes no port for resets of at least two cycles
-of each clock, which section 3 requires. The ring port registers are not
-yet held to the edge strips of the floorplan, although their skew to the
-mean passes at every corner.
+Two mutants of the sign-off draw survive the tests. One of them, the reset
+of a FIFO synchronizer bit, changes no port for resets of at least two
+cycles of each clock, which section 3 requires; the other holds a portal
+SRAM's write pin at 1, which writes a word only in a cycle that also reads
+it.

@@ -360,3 +360,19 @@ net, against five untouched nets, for example), and the deck's markers at
 the same places. The ECO's router reported no violation after its round,
 so it does not keep corner spacing and the M5 end-of-line rules against
 special wiring; the held-net route stays the open cause.
+
+r22h: the route with untouched wires regular and without guides
+===============================================================
+
+A trial on the database of run r22g, outside the flow, on 3 threads beside
+run r23's detailed route: the 37 nets that r22g's routing check names lost
+their wires and got guides from a global route, every other wired net kept
+its wire as a regular net and lost its guides, and ``detailed_route
+-no_pin_access`` ran. The router took 1,121 guides and assigned tracks to
+the new wires only, then printed no progress line in the first ten minutes
+of its first iteration while its memory grew to 12.9 GB; with 0.3 GB of
+memory left on the machine, it was stopped to keep run r23's route alive.
+A first start had been stopped after eight minutes (8.6 GB) for the same
+reason.
+Whether the router keeps such wires and checks every rule against them is
+not known.

@@ -15,32 +15,39 @@ models, constraints, flow library and sign-off configuration.
 ## Status
 
 The tile is placed, clocked, routed, repaired by the routed ECO and
-through the sign-off, and it is not signed off. The latest sign-off is
-that of run r22e (record: [runs/r22_signoff.rst](runs/r22_signoff.rst)):
+through the sign-off, and it is not signed off. The latest full sign-off
+is that of run r22e (record: [runs/r22_signoff.rst](runs/r22_signoff.rst)):
 `make signoff` from a clean clone of commit 1ed9412 beside the project's
-checkout, whose ECO stage failed on a tool error and was run again, with
-everything after it, in the same clone with `flow/eco.tcl` and
-`flow/hold_trim.tcl` of commit 9d6439e (runs r22b to r22e); the stages
-before the ECO are commit 1ed9412's. Its sign-off met timing at every
-corner (setup +13.4 ps at SS, hold +3.9 ps at FF), slew and every
-electrical limit, the clocks and IR drop, and ended SIGNOFF FAIL with 25
-checks passed and routing, drc and lvs failed: the ECO's route broke
-spacing and via-enclosure rules against the wires that it held fixed
-(31,403 lines of routing violations, 25,337 V1 enclosure markers in the
-deck), left one short, and made 4 M2 slivers that the GDS lacks (below). The figures in the table come
-from run r22e unless a row names another source. Runs are recorded in
+checkout, whose ECO stage and everything after it ran again in the same
+clone with the ECO of commit 9d6439e. It met timing at every corner (setup
++13.4 ps at SS, hold +3.9 ps at FF), slew and every electrical limit, the
+clocks and IR drop, and ended SIGNOFF FAIL with 25 checks passed and
+routing, drc and lvs failed. The figures in the table come from run r22e
+unless a row names another source. Runs are recorded in
 [runs/runs.rst](runs/runs.rst), and every open item stands in
 [signoff/pending](signoff/pending).
 
-In run r22 the clock stage missed setup by 37.5 ps on 42 ring inputs,
-because legalizing slowed the hold cells that hold repair had timed on top
-of their drivers; the ECO's hold-cell trim recovered it on extracted
-wires, and the clock stage now trims those cells itself after legalizing
-(commit bca1b84), which took the same placement to +15.5 ps at global
-route in a trial, against -44.6 ps in run r22. The ECO met four tool
-errors in turn (GRT-0703 under the incremental global route, EST-0104
-after replace_cell, a crash of the router's own pin access, and DRT-0053
-on a second route in one session), each now avoided in `flow/eco.tcl`.
+Run r22e's layout misses came from the ECO's own extraction. OpenRCX
+encodes every wire again as it extracts, and the ECO extracted in the
+session that wrote its database, so all 81,078 nets were written in that
+encoding; the GDS streamed from it lost the M2 extension at vias (25,337
+V1 enclosure markers, 31,403 routing lines, 4 missing M2 slivers). The ECO
+now runs each step in a session of its own (commit 12f6c94, specification
+12.11): extraction apart, the repair and its route, and up to three
+reroutes of the nets that a route leaves with violations. On run r22's
+database (trial r22g, sign-off's routing, drc and lvs only) LVS passed, and
+28 routing lines and 6 deck markers are left, all between the ECO's new
+routes and the untouched wires that it holds as special wiring, against
+which the router keeps neither corner spacing nor the M5 end-of-line
+rules.
+
+Run r23, `make signoff` from a clean clone of commit 12f6c94 (its ECO
+files and pending list taken to commit 565536d before its ECO stage), is
+the first full run with the clock-stage hold-cell trim, AO32x1 and AO32x2
+barred and the ECO in sessions. Its clock stage read setup +35.4 ps and
+hold +9.5 ps (run r22: -37.5 and +9.9), global route +24.1 ps and -28.2
+ps at FF (run r22: -44.6 and -28.1), and the router's first iteration
+23,014 violations (run r22: 24,007).
 
 Against run r14, run r18 met the output setup (-57.1 ps), the clock-gate
 enable setup (-32.0 ps) and the clock slew (101.3 ps), cut the slew misses
@@ -152,30 +159,26 @@ clean clone that runs through the ECO without a rerun.
   drivers, and legalizing then slows them by 25 to 35 ps at SS each, which
   took 42 ring inputs from +30.2 to -37.5 ps of setup in run r22's clock
   stage. The hold-cell trim after legalizing (`flow/hold_trim.tcl`) mends
-  it on run r22's placement; no full run has it yet.
-- The routed ECO (flow/eco.tcl) closed timing and slew in run r22e, and
-  its route leaves what sign-off's LVS fails. Its router ended with 5
-  violations at two places, one a short between cw_in_flit[103] and a new
-  net, against wires that it holds fixed; a second detailed_route in the
-  same session, to release those nets, stopped with DRT-0053, so the
-  reroute needs a session of its own. Its routes to cells with borrowed
-  access points also make 3 nm jogs such as `( 180690 * ) ( 180693 * 0 )`,
-  where the GDS streamed from the DEF ends the path without the database's
-  extension at the middle point; sign-off finds those slivers missing from
-  the GDS (4 in run r22e, 10 in run r21). The router's own pin access,
-  which would need no borrowed points, crashed as it wrote them back (run
-  r22c). Worst, the ECO holds every untouched net as a special net for its
-  route, and the router does not hold corner spacing, end-of-line rules or
-  V1 enclosure against special wiring: run r22e's sign-off found 31,403
-  lines of routing violations and 25,337 V1 enclosure markers, where run
-  r18 had none. Left as regular nets with their guides, the untouched
-  nets are taken up by the router again, and its first iteration counted
-  1,129,427 violations at 30% before that trial was stopped (run r22f).
-- The router's first iteration still leaves 24,007 markers (run r22,
-  against 31,981 in run r18 before AO221, OA222x2 and AO222x2 were barred).
-  The most per cell now sit on AO32x1 (83.9 a hundred cells, 91% on M2),
-  ICGx1 (69.2) and OR5x1 (54.1); AO32x1 is the next candidate for the
-  don't-use list.
+  it on run r22's placement. In run r23, the first full run with it, the
+  clock stage found no hold cell below its floor to trim and read setup
+  +35.4 ps.
+- The routed ECO holds every untouched net as special wiring while it
+  routes the nets that it changed, so that the router cannot move them,
+  and the router keeps neither corner spacing nor the M5 end-of-line rules
+  against special wiring: 28 routing lines and 6 deck markers on run r22's
+  database (trial r22g), which its own report did not name. Left as regular
+  nets with their guides, the untouched nets are taken up by the router
+  (1,129,427 violations at 30% of the first iteration, run r22f); left as
+  regular wires without guides, the router printed no progress in the
+  first ten minutes of its first iteration and grew to 12.9 GB, and that
+  trial (r22h) was stopped to keep memory for run r23. New and resized cells
+  borrow the access points of placed twins, since the router's own pin
+  access crashed as it wrote them back (run r22c).
+- The router's first iteration leaves 23,014 markers in run r23, with
+  AO32x1 and AO32x2 barred (24,007 in run r22, 31,981 in run r18). The
+  scan flops carry the most (6,447, 42.0 a hundred cells); per cell the
+  most sit on OA33x2 (167.3 a hundred cells, 49 cells), ICGx1 (56.2) and
+  OA211x2 (53.1).
 - Detailed route is the longest stage: 3 hours 37 minutes on 14 threads
   in run r14, 2 hours 45 minutes of it in the first three iterations,
   which reroute every net. The global-route layer adjustments (M2 0.65,
