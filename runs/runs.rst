@@ -270,6 +270,28 @@ stage that measures them.
      -
      - 5 (ECO's router); routing check 31,403 lines
 
+   * - r22g
+     - 1ed9412, ECO of 12f6c94
+     - trial on r22's routed database: the ECO in sessions of its own (extraction apart, reroute rounds); sign-off's routing, drc and lvs only
+     - sign-off, three checks (FAIL: routing, drc)
+     - +10.7 (flow)
+     -
+     - +3.9 (flow)
+     - 0
+     -
+     - 0 (ECO's router after one round); routing check 28 lines, deck 6; LVS passed
+
+   * - r22h
+     - 1ed9412, trial script
+     - trial on r22g's database: 37 nets rerouted with every other wire regular and without guides
+     - stopped in the router's first iteration (memory)
+     -
+     -
+     -
+     -
+     -
+     -
+
 2. Records
 ==========
 
@@ -298,6 +320,7 @@ stage that measures them.
 * r19: r19_hold_margin.rst (a 20 ps hold margin at the clock stage).
 * r20: r20_sram_clock.rst (pool SRAMs clocked one level up).
 * r21: r21_eco.rst (the routed ECO on run r18's database).
-* r22: r22_signoff.rst (the ECO inside make signoff, the synthesis
-  repeat, the clock stage's hold cells), with iteration 0 by cell master
-  in r22_signoff/.
+* r22 to r22h: r22_signoff.rst (the ECO inside make signoff, the
+  synthesis repeat, the clock stage's hold cells, the ECO's extraction as
+  the cause of r22e's layout misses, the held-wiring trials), with
+  iteration 0 by cell master in r22_signoff/.
