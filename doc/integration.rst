@@ -377,10 +377,8 @@ for this reason.
 11. Known weaknesses
 ====================
 
-The tile is not signed off. The points below stand in its latest sign-off
-runs: run r22e for timing, power and the electrical limits, and run r22g, a
-trial of the present ECO on run r22's routed database, for the layout
-checks. The run table in ``runs/runs.rst`` names later runs.
+The tile is not signed off. The points below stand in its latest sign-off,
+run r23 (``runs/r23_signoff.rst``).
 
 .. list-table:: Open points
    :header-rows: 1
@@ -389,20 +387,20 @@ checks. The run table in ``runs/runs.rst`` names later runs.
    * - Point
      - Effect on the chip
    * - Routing rules after the ECO
-     - 28 lines of corner spacing (M2, M4) and end-of-line spacing (M5)
-       between routes of the timing ECO and wires that it held (run r22g),
-       with 6 deck markers at the same places. Internal to the tile; the
-       GDS is not clean until they are routed again.
+     - 27 lines of corner spacing (M2, M4) and end-of-line rules (M2 to
+       M4) between routes of the timing ECO and wires that it held. LVS
+       passed. Internal to the tile; the layout is not clean until they are
+       routed again.
    * - Hold, FF
-     - Met with +3.9 ps on the write data of a portal SRAM (run r22e), an
-       estimate on the typical-only SRAM views. On this kit, hold inside a
+     - Met with +3.2 ps from a ring input register to a ring buffer entry
+       (``u_ring_stop/u_ccw.input_flit[21]``). On this kit, hold inside a
        block has been read 4 to 6 ps worse in flat timing of a parent than
        in the block alone; this tile has not been timed inside a parent,
        so the parent should time these paths flat.
    * - Setup, SS
-     - Met with +13.4 ps at the ring input ``cw_in_flit[121]`` (run r22e),
-       whose register sits beside its pin behind hold delay cells. The
-       input budget of section 6 holds with that slack and no more.
+     - Met with +24.8 ps at the ring input ``ccw_in_flit[55]``, whose
+       register sits beside its pin behind hold delay cells. The input
+       budget of section 6 holds with that slack.
    * - SRAM views
      - Typical only (section 10): every SRAM timing and power figure is an
        estimate.

@@ -97,5 +97,93 @@ a trial of the router's rule check on 1 thread beside it (log lines):
 Sign-off
 ========
 
-(The final stage, the GDS and the sign-off lanes were still running when
-this record was first written; the section is completed from their logs.)
+``signoff run signoff/bpm_tile.toml -j 11 --record`` inside ``make
+signoff``, on the ECO's result, from 17:44 to 18:06. It ended ``SIGNOFF
+FAIL bpm_tile (not signed off): 26 passed; failed: drc; open: routing``;
+every line is in r23_signoff/signoff.txt.
+
+::
+
+  PASS  lvs          7 of 7 items passed, 696 s
+  PASS  slack        42 of 42 items passed, 549 s
+  PASS  clocks       16 of 16 items passed, 1702 s
+  PASS  electrical   13 of 13 items passed, 529 s
+  PASS  power        4 of 4 items passed, 920 s
+  PASS  ir           2 of 2 items passed, 1386 s
+  PASS  mutants      2 of 2 items passed, 1850 s
+  FAIL  drc          3 of 4 items passed, 1859 s
+          fail pending/rule/*: nothing fails under the pending row bpm_tile:drc:rule/*: remove the row
+          note: the deck ran on 75 of the die's 374 windows; --seed draws others
+  OPEN  routing      5 of 12 items passed, 1958 s
+          fail rules/Corner_Spacing/M2: 10 ...   M4: 3
+          fail rules/Lef58EolKeepOut/M2: 3   M3: 6   M4: 3
+          fail rules/Lef58SpacingEndOfLine/M3: 1   M4: 1
+
+The drc check failed only on its pending row: the deck found nothing in
+the 75 windows that it drew, and the row, written from trial r22g's
+markers, had to go. The row is removed now. The routing check's 27 lines
+are the open cause of trial r22g again, on this run's own ECO. A dump of
+every wire of ``5_3_fillcell.odb`` and ``5_4_eco.odb``, compared shape by
+shape, shows that each of the 27 lines pairs a net whose shapes the ECO
+changed (u_response_queue/net16203, u_pool_manager/net16389, ...) with a
+net whose shapes it kept, and the ECO's router reported none of them. The deck's windows may not have covered
+their places; a deck run on every window was not made.
+
+Worst slack in sign-off's own timing reports (ps); the SRAM paths are
+estimates, since the SRAM views are typical only:
+
+::
+
+  func SS   setup +24.8   ccw_in_flit[55] to u_ring_stop/u_ccw.input_flit[55]
+  func SS   hold  +17.8
+  func TT   setup +146.2  hold +13.2
+  func FF   setup +210.5  hold +3.2   u_ring_stop/u_ccw.input_flit[21] to u_ring_stop/u_ccw.gen_class[0].u_buffer.gen_entry[4].data[21]
+  shift     setup +539.7 at SS, hold as func
+
+Other figures of the sign-off: power 70.32 mW on the workload at TT (58.17
+mW of it in the SRAMs, an estimate), IR drop 1.68% (11.8 mV, an estimate
+from the SRAM powers), clock slew 43.5 ps at TT, ring and port registers
+within 25.6 ps of the mean at SS against 58.1 ps, cell area 12,788 um2,
+778,590 um of wire, mutants 28 of 30 and 20 of 20 in control.
+
+The project's own checks in ``make signoff`` (19 passed, 2 failed):
+
+* check-margins passed, for the first time on a full run:
+
+::
+
+  check  stage   stage WNS  margin    floor  sign-off
+       setup  place        72.8    70.0      2.8      24.8
+       hold   place        -9.3    55.0    -64.3       3.2
+       setup  clock        35.3    80.0    -44.7      24.8
+       hold   clock         9.5    10.0     -0.5       3.2
+       setup  grt          24.1    30.0     -5.9      24.8
+       hold   grt         -28.2    15.0    -43.2       3.2
+  stage margins: PASS
+
+Run r22's placement read +145.3 ps, because its ring inputs were timed
+without the hold cells that came later; run r23's placement reads +72.8
+ps, and sign-off lost 48.0 ps from it against the 70 ps margin.
+
+* net_rc failed (r23_signoff/net_rc.txt): the placement estimate 10.6% at
+  the median and 30.8% at the 90th percentile, global route 9.6% and
+  31.3%, over 14,796 nets, against 5% and 15%. The worst nets by layer mix
+  are in r23_signoff/net_rc_worst.txt.
+* slew-margin passed: extracted over estimated slew 1.696 at the 99th
+  percentile over 2,025 pins above 200 ps, which asks 41.0% against the 46%
+  used; no pin above 320 ps.
+* vt-share passed (SLVT 21.4% of 81,101 cells), scan-shift passed (16
+  chains, 15,341 flops), the four-state reset check, the floorplan check,
+  the views and every bad case passed.
+* signoff failed (above).
+
+The clock report of the final database (flow extraction) put the core
+clock's sinks between 349.9 and 441.2 ps at SS (mean 405.2), the ring port
+registers within 20.1 ps of the mean at SS and 12.6 ps at FF, and the
+worst register clock slew at 48.8 ps at SS.
+
+The final layout picture (r23_signoff/final.jpg) shows the units, the SRAMs
+and the pin sides.
+
+Left unchecked: the deck on the 299 windows that it did not draw; the
+ECO's route against a deck run on the places of the 27 routing lines.

@@ -292,6 +292,17 @@ stage that measures them.
      -
      -
 
+   * - r23
+     - 12f6c94, ECO and pending list of 565536d
+     - ``make signoff`` from a clean clone beside the checkout; r22 with the clock-stage hold-cell trim, AO32x1 and AO32x2 barred, the ECO in sessions of its own
+     - sign-off (FAIL: drc on its stale pending row; OPEN: routing)
+     - +24.8
+     - 0
+     - +3.2
+     - 0
+     - 12,788
+     - 0 (router), 0 (ECO's router after one round); routing check 27 lines; deck clean in 75 of 374 windows; LVS passed
+
 2. Records
 ==========
 
@@ -324,3 +335,7 @@ stage that measures them.
   synthesis repeat, the clock stage's hold cells, the ECO's extraction as
   the cause of r22e's layout misses, the held-wiring trials), with
   iteration 0 by cell master in r22_signoff/.
+* r23: r23_signoff.rst (the first full run through the ECO without a
+  rerun: the ECO's sessions, the sign-off, the margins check), with the
+  sign-off lines, stage slack, net capacitance, iteration 0 by cell master,
+  the margins table and the layout picture in r23_signoff/.

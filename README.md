@@ -10,44 +10,48 @@ directions of the cluster ring with 144-bit flits. It is one flat block with
 nine SRAM macros, and the repository holds its RTL, testbench, protocol
 models, constraints, flow library and sign-off configuration.
 
-![Routed bpm_tile after the ECO, run r22e: units in colour, macros and pin sides named](runs/r22_signoff/final.jpg)
+![Routed bpm_tile after the ECO, run r23: units in colour, macros and pin sides named](runs/r23_signoff/final.jpg)
 
 ## Status
 
 The tile is placed, clocked, routed, repaired by the routed ECO and
-through the sign-off, and it is not signed off. The latest full sign-off
-is that of run r22e (record: [runs/r22_signoff.rst](runs/r22_signoff.rst)):
-`make signoff` from a clean clone of commit 1ed9412 beside the project's
-checkout, whose ECO stage and everything after it ran again in the same
-clone with the ECO of commit 9d6439e. It met timing at every corner (setup
-+13.4 ps at SS, hold +3.9 ps at FF), slew and every electrical limit, the
-clocks and IR drop, and ended SIGNOFF FAIL with 25 checks passed and
-routing, drc and lvs failed. The figures in the table come from run r22e
-unless a row names another source. Runs are recorded in
-[runs/runs.rst](runs/runs.rst), and every open item stands in
-[signoff/pending](signoff/pending).
+through the sign-off, and it is not signed off. The latest sign-off is
+that of run r23 (record: [runs/r23_signoff.rst](runs/r23_signoff.rst)):
+`make signoff` from a clean clone of commit 12f6c94 beside the project's
+checkout, fast-forwarded during its detailed route to commit 565536d,
+which changed only the ECO's reroute script, the pending list and
+documents. It is the first full run that went through the ECO without a
+rerun. Its sign-off met timing at every corner in both modes (setup +24.8
+ps at SS, hold +3.2 ps at FF), slew and every electrical limit, the clocks,
+IR drop, LVS, the function checks and the goals, 26 checks in all. It ended
+SIGNOFF FAIL on two counts: routing is open with 27 lines of corner spacing
+and end-of-line rules between the ECO's new routes and the wires that it
+held, and drc failed only because its pending row, written from an earlier
+trial's markers, had nothing under it in the 75 windows that the deck drew
+(the row is now removed). The project's own checks passed but for net_rc
+and the sign-off itself; the stage-margin check passed for the first time.
+The figures in the table come from run r23 unless a row names another
+source. Runs are recorded in [runs/runs.rst](runs/runs.rst), and every open
+item stands in [signoff/pending](signoff/pending).
 
-Run r22e's layout misses came from the ECO's own extraction. OpenRCX
-encodes every wire again as it extracts, and the ECO extracted in the
-session that wrote its database, so all 81,078 nets were written in that
-encoding; the GDS streamed from it lost the M2 extension at vias (25,337
-V1 enclosure markers, 31,403 routing lines, 4 missing M2 slivers). The ECO
-now runs each step in a session of its own (commit 12f6c94, specification
-12.11): extraction apart, the repair and its route, and up to three
-reroutes of the nets that a route leaves with violations. On run r22's
-database (trial r22g, sign-off's routing, drc and lvs only) LVS passed, and
-28 routing lines and 6 deck markers are left, all between the ECO's new
-routes and the untouched wires that it holds as special wiring, against
-which the router keeps neither corner spacing nor the M5 end-of-line
-rules.
+Run r22e's layout misses (25,337 V1 enclosure markers, 31,403 routing
+lines, a short and 4 missing M2 slivers) came from the ECO's own
+extraction: OpenRCX encodes every wire again as it extracts, and the ECO
+had extracted in the session that wrote its database. The ECO now runs
+each step in a session of its own (commit 12f6c94, specification 12.11):
+extraction apart, the repair and its route, and up to three reroutes of
+the nets that a route leaves with violations. What is left is the held
+wiring: the ECO holds every untouched net as special wiring while it
+routes, and the router keeps neither corner spacing nor end-of-line rules
+against special wiring, so its own report names none of the 27 lines.
 
-Run r23, `make signoff` from a clean clone of commit 12f6c94 (its ECO
-files and pending list taken to commit 565536d before its ECO stage), is
-the first full run with the clock-stage hold-cell trim, AO32x1 and AO32x2
-barred and the ECO in sessions. Its clock stage read setup +35.4 ps and
-hold +9.5 ps (run r22: -37.5 and +9.9), global route +24.1 ps and -28.2
-ps at FF (run r22: -44.6 and -28.1), and the router's first iteration
-23,014 violations (run r22: 24,007).
+Against run r22, run r23's clock stage read setup +35.4 ps (run r22: -37.5),
+global route +24.1 ps (-44.6) and the routed database +23.4 ps (-46.2) on
+the flow's extraction. The router's first iteration counted 23,014
+violations (24,007) with AO32x1 and AO32x2 barred, and the route took 2
+hours 43 minutes (2 hours 59). The ECO added 214 hold buffers and 7 slew
+buffers in 29 minutes, its route of 978 nets taking 12 minutes 45 seconds
+and one reroute round of 2 nets 2 minutes 38 seconds.
 
 Against run r14, run r18 met the output setup (-57.1 ps), the clock-gate
 enable setup (-32.0 ps) and the clock slew (101.3 ps), cut the slew misses
@@ -76,39 +80,40 @@ netlist byte for byte in two syntheses of commit 1ed9412.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | sign-off setup +13.4 ps (cw_in_flit[121]); flow: clock stage -37.5, global route -44.6, routed -46.2, after the ECO +10.7 ps | run r22e |
-| Hold, fast corner | met | sign-off +3.9 ps at FF (portal SRAM write data, estimate: typical-only SRAM views), +12.3 ps at TT; flow: routed -32.4, after the ECO +3.9 ps | run r22e |
-| Burst acquires a cycle | at least 1.0 | 1.000 | run r22e, sign-off bench |
-| Burst releases a cycle | at least 1.0 | 1.000 | run r22e, sign-off bench |
-| Acquire latency | at most 8 cycles | 6 cycles | run r22e, sign-off bench |
-| Standard cells | 72,500 planned | 76,778 after synthesis, 81,425 after the ECO; the sign-off size check passed | run r22e |
-| Die area | at most 37,171 um2 | 37,170.0 um2 (219.564 x 169.29 um) | run r18, sign-off |
-| Utilization | 54% | 52.0% of the core on the routed layout, fillers excluded (49.0% at placement) | run r18, `scripts/check_floorplan.py` of commit 6d3d259 |
-| SLVT share of instances | at most 35% | 21.7% of 81,425 cells | run r22e, `make vt-share` |
-| Scan | 16 chains | all 16 shift their pattern through the final netlist (15,341 flops) | run r22e, `scripts/scan_shift.py` |
-| Control outputs after reset | never unknown | known from release on, four-state Icarus | run r22e, `make xcheck` |
-| Coverage | 90% of lines and branches | pass (3 of 3 items) | run r22e, sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | run r18, sign-off mutants |
-| Ring port registers against the mean | within 58.1 ps | 22.2 ps at SS, 15.7 ps at FF (own clock report); sign-off clocks passed | run r22e |
-| Clock slew | 60 ps | 44.5 ps at SS (own clock report); sign-off clocks passed | run r22e |
-| Slew | 0.32 ns | met at every corner (electrical 13 of 13); flow: 119 violations on the routed database, 0 after the ECO | run r22e, sign-off electrical |
-| Net capacitance, estimate against extracted | 5% at the median, 15% at the 90th percentile | placement 10.2% and 30.5%, global route 9.9% and 31.6% over 14,513 nets (open) | run r22e, `make net-rc` |
-| Stage margins | sign-off no worse than each stage less its margin | hold held at every stage; setup lost 131.9 ps from placement against 70 ps, held at the clock stage and global route (open) | run r22e, `make check-margins` |
-| Detailed route | no violation | full route 0 (2 h 59 min on 14 threads, with CI beside it; iteration 0 24,007); the ECO's route left 5 at two places (open) | run r22, r22e |
-| DRC, LVS, routing | clean | all three fail on the ECO's route: corner spacing, end-of-line and V1 enclosure against held wires, 1 short, 4 M2 slivers missing from the GDS (open); run r18, without the ECO, passed all three | run r22e, sign-off |
-| Power, workload at TT | reported | 70.64 mW (estimate: typical-only SRAM views; 58.16 mW of run r18's 70.39 mW were in the SRAMs) | run r22e, sign-off power |
-| IR drop | at most 3% | 1.68% (11.8 mV) (estimate, from the SRAM powers) | run r18, sign-off ir |
-| Antennas | none | the kit has no antenna rules (sign-off N/A) | run r18 |
+| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | sign-off setup +24.8 ps (ccw_in_flit[55]); flow: placement +72.8, clock stage +35.3, global route +24.1, routed +23.4, after the ECO +23.4 ps | run r23 |
+| Hold, fast corner | met | sign-off +3.2 ps at FF (ring input register to a ring buffer entry), +13.2 ps at TT, +17.8 ps at SS; flow: routed -34.6, after the ECO +3.0 ps | run r23 |
+| Burst acquires a cycle | at least 1.0 | 1.000 | run r23, sign-off bench |
+| Burst releases a cycle | at least 1.0 | 1.000 | run r23, sign-off bench |
+| Acquire latency | at most 8 cycles | 6 cycles | run r23, sign-off bench |
+| Standard cells | 72,500 planned | 76,644 after synthesis, 81,101 after the ECO; the sign-off size check passed | run r23 |
+| Die area | at most 37,171 um2 | 37,170.0 um2 (219.564 x 169.29 um) | run r23, sign-off |
+| Utilization | 54% | 53.4% of the core on the routed layout (`scripts/check_floorplan.py`) | run r23 |
+| SLVT share of instances | at most 35% | 21.4% of 81,101 cells | run r23, `make vt-share` |
+| Scan | 16 chains | all 16 shift their pattern through the final netlist (15,341 flops) | run r23, `scripts/scan_shift.py` |
+| Control outputs after reset | never unknown | known from release on, four-state Icarus | run r23, `make xcheck` |
+| Coverage | 90% of lines and branches | pass (3 of 3 items) | run r23, sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | run r23, sign-off mutants |
+| Ring port registers against the mean | within 58.1 ps | 25.6 ps at SS over all 666 port registers (sign-off clocks); ring registers 20.1 ps at SS, 12.6 ps at FF (own clock report) | run r23 |
+| Clock slew | 60 ps | 43.5 ps at TT (sign-off clocks), 48.8 ps at SS (own clock report) | run r23 |
+| Slew | 0.32 ns | met at every corner (electrical 13 of 13); flow: 176 violations on the routed database, 0 after the ECO | run r23, sign-off electrical |
+| Net capacitance, estimate against extracted | 5% at the median, 15% at the 90th percentile | placement 10.6% and 30.8%, global route 9.6% and 31.3% over 14,796 nets (open) | run r23, `make net-rc` |
+| Stage margins | sign-off no worse than each stage less its margin | held at every stage for setup and hold (setup: placement lost 48.0 ps against 70, the clock stage 10.5 against 80, global route gained 0.7) | run r23, `make check-margins` |
+| Detailed route | no violation | full route 0 (2 h 43 min on 14 threads, with trials beside it; iteration 0 23,014); the ECO's route 0 after one reroute round | run r23 |
+| DRC, LVS, routing | clean | LVS passed; routing open with 27 lines of corner spacing and end-of-line rules against the ECO's held wires; the deck judged nothing in its 75 windows and failed only on its stale pending row | run r23, sign-off |
+| Power, workload at TT | reported | 70.32 mW (estimate: typical-only SRAM views; 58.17 mW in the SRAMs) | run r23, sign-off power |
+| IR drop | at most 3% | 1.68% (11.8 mV) (estimate, from the SRAM powers) | run r23, sign-off ir |
+| Antennas | none | the kit has no antenna rules (sign-off N/A) | run r23 |
 
-Closed in run r22e: setup and hold at every corner in both modes, slew
+Closed in run r23: setup and hold at every corner in both modes, slew
 and the other electrical limits, the clocks (slew and port register
-spread), IR drop, gate-level simulation, the function checks,
+spread), IR drop, LVS, gate-level simulation, the function checks,
 equivalence, the throughput and latency goals, scan, the SLVT share, the
-size, the slew-margin check and the lock comparison. Open: routing, DRC
-and LVS after the ECO's route (run r18 passed them without an ECO), the
-net capacitance bars, the placement stage's setup margin (sign-off lost
-131.9 ps against 70 ps on the ring inputs), and one `make signoff` from a
-clean clone that runs through the ECO without a rerun.
+size, the stage margins, the slew-margin check, the lock comparison, and
+one `make signoff` from a clean clone through the ECO without a rerun.
+Open: the routing check's 27 lines against the ECO's held wiring, the deck
+on the windows that it did not draw there, the net capacitance bars, and
+so the sign-off itself. The drc pending row that failed run r23 is
+removed.
 
 ## Known weaknesses
 
@@ -165,8 +170,9 @@ clean clone that runs through the ECO without a rerun.
 - The routed ECO holds every untouched net as special wiring while it
   routes the nets that it changed, so that the router cannot move them,
   and the router keeps neither corner spacing nor the M5 end-of-line rules
-  against special wiring: 28 routing lines and 6 deck markers on run r22's
-  database (trial r22g), which its own report did not name. Left as regular
+  against special wiring: 27 routing lines in run r23, and 28 with 6 deck
+  markers on run r22's database (trial r22g), which its own report did not
+  name. Left as regular
   nets with their guides, the untouched nets are taken up by the router
   (1,129,427 violations at 30% of the first iteration, run r22f); left as
   regular wires without guides, the router printed no progress in the
