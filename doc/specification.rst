@@ -1734,7 +1734,13 @@ margin, or when a stage row, the margin table or the sign-off figures are
 missing. The sign-off figures come from the sign-off run's own report,
 since that run judges the tile on its own extraction at both RC corners.
 Run r14 fails it on hold at the clock stage (a loss of 15.3 ps against
-10 ps), as its sign-off failed on hold.
+10 ps), as its sign-off failed on hold. Run r22 failed it on setup at
+placement: its placement read +145.3 ps, because the ring inputs were
+timed there without the hold cells that the clock stage adds, and sign-off
+read +13.4 ps, a loss of 131.9 ps. Run r23 passes it at every stage: setup
+fell from +72.8 ps at placement, +35.3 ps at the clock stage and +24.1 ps at
+global route to +24.8 ps at sign-off, and hold from -9.3, +9.5 and -28.2 ps
+(FF) to +3.2 ps. The margins were not derived again from runs r22 and r23.
 12.9 Layer RC
 -------------
 
