@@ -39,7 +39,7 @@ of ``stage_slack.csv`` are in r23_signoff/.
      - 802 buffers on 396 nets, 94 cells resized
    * - Clock stage setup / hold FF (log)
      - -37.5 / +9.9
-     - +35.4 / +9.5; the trim found no hold cell below its floor (11 min 25 s)
+     - +35.3 / +9.5 (the log: +35.35); the trim found no hold cell below its floor (11 min 25 s)
    * - Global route setup / hold FF
      - -44.6 / -28.1
      - +24.1 / -28.2 (13 min)

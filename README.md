@@ -45,7 +45,7 @@ wiring: the ECO holds every untouched net as special wiring while it
 routes, and the router keeps neither corner spacing nor end-of-line rules
 against special wiring, so its own report names none of the 27 lines.
 
-Against run r22, run r23's clock stage read setup +35.4 ps (run r22: -37.5),
+Against run r22, run r23's clock stage read setup +35.3 ps (run r22: -37.5),
 global route +24.1 ps (-44.6) and the routed database +23.4 ps (-46.2) on
 the flow's extraction. The router's first iteration counted 23,014
 violations (24,007) with AO32x1 and AO32x2 barred, and the route took 2
@@ -166,7 +166,7 @@ removed.
   stage. The hold-cell trim after legalizing (`flow/hold_trim.tcl`) mends
   it on run r22's placement. In run r23, the first full run with it, the
   clock stage found no hold cell below its floor to trim and read setup
-  +35.4 ps.
+  +35.3 ps.
 - The routed ECO holds every untouched net as special wiring while it
   routes the nets that it changed, so that the router cannot move them,
   and the router keeps neither corner spacing nor the M5 end-of-line rules
