@@ -2000,7 +2000,11 @@ then names nothing: on run r22's database (run r22g) the ECO's route and one
 round ended with no violation in the router's report, while sign-off's
 routing check found 28 lines (corner spacing on M2 and M4, end-of-line on
 M5) between new routes and held wires, and the deck 6 markers at the same
-places. This stays open in ``signoff/pending``.
+places. Run r23, the first full run with this ECO, repaired hold with 214
+buffers, routed its 978 changed nets in 12 minutes 45 seconds on 14
+threads, rerouted 2 nets in one round, and sign-off's routing check found
+27 such lines, each between a net whose shapes the ECO changed and one
+whose shapes it kept. This stays open in ``signoff/pending``.
 
 13. Protocol models
 ===================
