@@ -187,3 +187,32 @@ and the pin sides.
 
 Left unchecked: the deck on the 299 windows that it did not draw; the
 ECO's route against a deck run on the places of the 27 routing lines.
+
+r23b: one more round on the nets of the routing lines
+======================================================
+
+A trial in run r23's clone after its sign-off, outside ``make signoff``:
+the 29 nets named by the 27 routing lines lost their wires and were routed
+again by ``flow/eco_reroute.tcl`` (round 9, 4 threads; every other net held
+as in the ECO), then the final stage, the GDS and ``signoff run
+signoff/bpm_tile.toml --only routing,drc,lvs -j 11`` with the pending list
+of commit 0d1e3a9. The router's own report went to 0 violations in 10 min
+05 s.
+
+::
+
+  PASS  lvs          7 of 7 items passed, 314 s
+  PASS  drc          3 of 3 items passed, 1019 s
+          note: the deck ran on 75 of the die's 374 windows; --seed draws others
+  OPEN  routing      5 of 7 items passed, 1458 s
+          fail rules/Corner_Spacing/M2: 1 ... dequeue_response_data[126] and u_response_queue/net16203 at 50.053 33.381 um
+          fail rules/Corner_Spacing/M4: 1 ... u_pool_manager/gen_pool[10].u_pool_cache.fill_data[13] and u_pool_manager/gen_pool[10].u_pool_cache.fill_data[44] at 80.151 108.900 um
+
+One round took the 27 lines to 2, both new and each against a held wire
+again. A round fed with the pairs of a full rule check converges, but the
+flow has no such check of its own yet: sign-off's lines were its input
+here, so this trial is no flow result. The router's own rule check over
+the whole die (``drt::check_drc`` in a session of its own on run r23's ECO
+database, 12 threads) grew past 42 GB and was ended by the kernel's
+out-of-memory killer; a check limited to windows round the changed nets is
+the next candidate.

@@ -303,6 +303,17 @@ stage that measures them.
      - 12,788
      - 0 (router), 0 (ECO's router after one round); routing check 27 lines; deck clean in 75 of 374 windows; LVS passed
 
+   * - r23b
+     - 0d1e3a9, trial
+     - trial on r23's ECO database: the 29 nets of sign-off's 27 routing lines rerouted in one more round
+     - sign-off, three checks (OPEN: routing)
+     -
+     -
+     -
+     - 0
+     -
+     - 0 (ECO's router); routing check 2 lines; deck clean in 75 windows; LVS passed
+
 2. Records
 ==========
 
@@ -335,7 +346,8 @@ stage that measures them.
   synthesis repeat, the clock stage's hold cells, the ECO's extraction as
   the cause of r22e's layout misses, the held-wiring trials), with
   iteration 0 by cell master in r22_signoff/.
-* r23: r23_signoff.rst (the first full run through the ECO without a
-  rerun: the ECO's sessions, the sign-off, the margins check), with the
+* r23 and r23b: r23_signoff.rst (the first full run through the ECO
+  without a rerun: the ECO's sessions, the sign-off, the margins check; a
+  further reroute round on sign-off's routing lines), with the
   sign-off lines, stage slack, net capacitance, iteration 0 by cell master,
   the margins table and the layout picture in r23_signoff/.
