@@ -172,7 +172,10 @@ removed.
   and the router keeps neither corner spacing nor the M5 end-of-line rules
   against special wiring: 27 routing lines in run r23, and 28 with 6 deck
   markers on run r22's database (trial r22g), which its own report did not
-  name. Left as regular
+  name. One more reroute round on the 29 nets of run r23's lines took them
+  to 2 (trial r23b), but that round needs a rule check of the flow's own to
+  find its nets: the router's check over the whole die ran out of memory at
+  42 GB. Left as regular
   nets with their guides, the untouched nets are taken up by the router
   (1,129,427 violations at 30% of the first iteration, run r22f); left as
   regular wires without guides, the router printed no progress in the
