@@ -58,7 +58,7 @@ clock_inputs     = flow/config.mk flow/clock_pre.tcl flow/clock.tcl flow/hold_tr
                    flow/layer_rc_table.tcl $(SDC)
 grt_inputs       = flow/config.mk flow/route_pre.tcl flow/route_post.tcl flow/layer_rc_table.tcl
 route_inputs     = flow/config.mk flow/route_detail_pre.tcl
-eco_inputs       = flow/config.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_reroute.tcl \
+eco_inputs       = flow/config.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_reroute.tcl flow/eco_check.tcl \
                    flow/eco_route.tcl flow/hold_trim.tcl flow/stage_slack.tcl flow/layer_rc_table.tcl
 final_inputs     = flow/config.mk flow/layer_rc_table.tcl
 gds_inputs       = flow/config.mk
@@ -244,6 +244,12 @@ check-floorplan-test: $(STAMPS)/place.done
 	fi
 	grep '^FAIL' $(REPORTS)/check_floorplan_bad.txt
 	@echo "bad floorplan detected"
+
+# The ECO's reading of the router's rule check (flow/eco.tcl), on reports
+# with known markers and on a broken one
+.PHONY: eco-check-test
+eco-check-test:
+	tclsh tests/eco_check.tcl
 
 # Constraints of both modes, macros and supplies, as CI holds them
 .PHONY: ci-flow

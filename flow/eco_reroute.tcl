@@ -1,12 +1,13 @@
 # ==============================================================================
 # eco_reroute.tcl : one more route of the nets that the ECO's route left with violations
 # ==============================================================================
-# Run through the flow's environment (make run) on 5_4_eco.odb. ECO_ROUND
-# numbers the round, ECO_NETS names the file of nets that the last route's
-# DRC report named (flow/eco_route.tcl). Each named net loses its wire, gets
-# new guides and is routed again while every other wire is held; the
-# database is written back as 5_4_eco.odb and the nets that this route still
-# names go to REPORTS_DIR/5_4_eco_<round>_nets.txt.
+# A session of flow/eco.tcl on 5_4_eco.odb. ECO_ROUND numbers the round,
+# ECO_NETS names the file of nets that the last route's DRC report or the
+# rule check after it named (flow/eco_route.tcl, flow/eco_check.tcl). Each
+# named signal net loses its wire, gets new guides and is routed again while
+# every other wire is held; a named supply or special net is left as it is.
+# The database is written back as 5_4_eco.odb and the nets that this route
+# still names go to REPORTS_DIR/5_4_eco_<round>_nets.txt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_route.tcl]
@@ -25,23 +26,31 @@ if {[llength $names] == 0} {
 }
 # The router's report writes names without the escapes that the database
 # keeps in some of them (bus indices, and the hierarchy divider in the names
-# of nets at the top), so names are looked up with the escapes removed.
+# of nets at the top), and the rule check with them, so names are compared
+# with the escapes removed on both sides.
 set lookup [dict create]
 foreach net [$block getNets] {
   dict set lookup [string map {\\ {}} [$net getName]] $net
 }
+set unwired 0
 foreach name $names {
+  set name [string map {\\ {}} $name]
   if {![dict exists $lookup $name]} {
     error "$stem: the database has no net '$name'"
   }
   set net [dict get $lookup $name]
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    error "$stem: '$name' is a supply or special net"
+    puts "$stem: '$name' is a supply or special net and keeps its wiring"
+    continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr unwired
 }
-puts "$stem: [llength $names] nets lose their wires"
+if {$unwired == 0} {
+  error "$stem: $::env(ECO_NETS) names no signal net"
+}
+puts "$stem: $unwired nets lose their wires"
 
 eco_guides
 eco_route $block $stem

@@ -26,6 +26,7 @@ step xcheck        make xcheck
 step xcheck_bad    make xcheck-test
 step vt_share      make vt-share
 step vt_share_bad  make vt-share-test
+step eco_check_bad make eco-check-test
 
 # ---- function result
 echo "==== function"
