@@ -1955,10 +1955,15 @@ an OpenROAD session of its own, started by ``flow/eco.tcl``:
      - hold-cell trim, design, setup and hold repair on the SPEF, legalizing
        with every other cell locked, new guides, the route of the changed
        nets, ``5_4_eco.odb``
+   * - ``<route>_check_1`` to ``_3``
+     - ``flow/eco_check.tcl``
+     - after each route, side by side: the router's rule check
+       (``drt::check_drc``) in 20 um windows round the wires that the route
+       made; the database is not written
    * - ``5_4_eco_1`` to ``_3``
      - ``flow/eco_reroute.tcl``
-     - while the last route's DRC report names nets: those nets lose their
-       wires and are routed again
+     - while the last route's DRC report or its rule check names nets: those
+       nets lose their wires and are routed again
    * - ``5_4_eco_out``
      - ``flow/eco_extract.tcl``
      - OpenRCX on ``5_4_eco.odb``, the slack rows
@@ -1991,20 +1996,47 @@ router's own pin access crashed as it wrote its points back (run r22c).
 A detailed route that ends with violations names their nets in its DRC
 report. Those nets, the ECO's and the held ones alike, lose their wires and
 are routed again in a further session, since a second ``detailed_route`` in
-one session stops with DRT-0053 (run r22d). At most three such rounds run;
-what they leave is left for sign-off to report.
+one session stops with DRT-0053 (run r22d).
 
-The held wiring has one known cost. Against special wiring the router
-keeps neither corner spacing nor the M5 end-of-line rules, and its report
-then names nothing: on run r22's database (run r22g) the ECO's route and one
+The route's own report is not enough. Against special wiring the router
+keeps neither corner spacing nor the end-of-line rules, and its report then
+names nothing: on run r22's database (trial r22g) the ECO's route and one
 round ended with no violation in the router's report, while sign-off's
 routing check found 28 lines (corner spacing on M2 and M4, end-of-line on
 M5) between new routes and held wires, and the deck 6 markers at the same
-places. Run r23, the first full run with this ECO, repaired hold with 214
-buffers, routed its 978 changed nets in 12 minutes 45 seconds on 14
-threads, rerouted 2 nets in one round, and sign-off's routing check found
-27 such lines, each between a net whose shapes the ECO changed and one
-whose shapes it kept. This stays open in ``signoff/pending``.
+places. Run r23 repaired hold with 214 buffers, routed its 978 changed nets
+in 12 minutes 45 seconds on 14 threads, rerouted 2 nets in one round, and
+sign-off's routing check found 27 such lines, each between a net whose
+shapes the ECO changed and one whose shapes it kept.
+
+Each route is therefore followed by the router's own rule check of the
+database that it wrote, with every net regular again. The route lists the
+nets that it routed and the tiles of a 20 um grid that hold their wires or
+lie within 1 um of them, each widened by 1 um. ``flow/eco_check.tcl`` checks
+those windows with ``drt::check_drc -box``, in three sessions side by side
+that share the flow's threads. One check of the whole die went past 42 GB
+at 12 threads and was stopped by the kernel; a session of three 20 um
+windows took 4.3 GB, and a window about 20 seconds at 8 threads, 11 seconds
+of which read the design, which each call reads again. A marker that names a net that any of the ECO's
+routes made sends every net that it names to the next round; the others
+were there before the ECO, or lie between wires that it did not touch, and
+are counted only. At most three further rounds run, and the rule check
+after the last one only reports. What is left is written to
+``5_4_eco_left_nets.txt`` and left for sign-off to report.
+``make eco-check-test`` reads three known markers and a broken report.
+
+Trial t24 ran this on run r23's ECO database, as its route and round had
+left it. The check of 57 windows found 656 markers, 39 of them on ECO nets;
+these named 29 nets, exactly the nets of sign-off's 27 lines. Round 1 routed
+those 29 again and its check (23 windows) found 3 markers on 4 nets; round 2
+routed those 4 and its check (13 windows) found none on ECO nets. The checks
+took 8 minutes 14 seconds, 4 minutes 5 seconds and 3 minutes 50 seconds, and
+the rounds 7 minutes 24 seconds and 6 minutes 24 seconds, on 9 threads
+beside another run. The extraction after the ECO read setup +23.4 ps at SS
+and hold +3.0 ps at FF, as in run r23. On its final database and GDS,
+sign-off's routing check found nothing (it failed only on the pending row
+for run r23's 27 lines, which had nothing left under it), LVS passed and
+the deck found nothing in its 75 of 374 windows.
 
 13. Protocol models
 ===================

@@ -12,9 +12,9 @@
 # corner spacing nor the end-of-line rules, and does not report them. On run
 # r23 the route reported no violation and sign-off's routing check found 27,
 # each between a net that the ECO routed and one that it held. The check of
-# the whole die in one call went past 42 GB at 12 threads; a window of
-# 20 um square takes 5 GB and about 20 s at 8 threads, 11 s of it reading
-# the design, which each call repeats.
+# the whole die in one call went past 42 GB at 12 threads; a session of
+# three 20 um windows took 4.3 GB, and a window about 20 s at 8 threads,
+# 11 s of it reading the design, which each call repeats.
 
 read_db $::env(RESULTS_DIR)/5_4_eco.odb
 

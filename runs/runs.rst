@@ -314,6 +314,17 @@ stage that measures them.
      -
      - 0 (ECO's router); routing check 2 lines; deck clean in 75 windows; LVS passed
 
+   * - t24
+     - 8f0934c, trial
+     - trial on r23's ECO database: the ECO's rule check in windows round its routes and two further rounds (57, 23 and 13 windows; 29 then 4 nets rerouted); sign-off's routing, drc and lvs only
+     - sign-off, three checks (routing clean: FAIL only on the pending row that it left with nothing under it)
+     - +23.4 (flow)
+     -
+     - +3.0 (flow)
+     - 0
+     -
+     - 0 (ECO's router and its rule check after round 2); routing check clean; deck clean in 75 of 374 windows; LVS passed
+
 2. Records
 ==========
 
@@ -351,3 +362,5 @@ stage that measures them.
   further reroute round on sign-off's routing lines), with the
   sign-off lines, stage slack, net capacitance, iteration 0 by cell master,
   the margins table and the layout picture in r23_signoff/.
+* t24: in specification 12.11 and r24_signoff.rst (the ECO's rule
+  check on run r23's ECO database).
