@@ -2038,6 +2038,15 @@ sign-off's routing check found nothing (it failed only on the pending row
 for run r23's 27 lines, which had nothing left under it), LVS passed and
 the deck found nothing in its 75 of 374 windows.
 
+Run r24, the first full run with the rule check, repaired the same 214
+hold and 7 slew buffers as run r23 and routed its 978 nets in 14 minutes
+8 seconds; the route's report named 2 nets. The check of 57 windows named
+31 nets (the 29 of run r23's lines and those 2), round 1 routed them and
+its check of 26 windows named 4, round 2 routed those and its check of 13
+windows named none. The ECO took 52 minutes on 14 threads, 13 of them in
+the three checks and 11 in the two rounds, and read setup +23.4 ps and
+hold +3.0 ps after it. Sign-off passed, routing, the deck and LVS with it.
+
 13. Protocol models
 ===================
 

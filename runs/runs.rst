@@ -325,6 +325,17 @@ stage that measures them.
      -
      - 0 (ECO's router and its rule check after round 2); routing check clean; deck clean in 75 of 374 windows; LVS passed
 
+   * - r24
+     - 411a5d5, ECO of 8f0934c, pending list of c641c78
+     - ``make signoff`` from a clean clone beside the checkout; r23 with the ECO's rule check in windows round each route and further rounds
+     - SIGNOFF PASS (28 passed); own checks 20 passed, net_rc failed
+     - +21.7
+     - 0
+     - +3.2
+     - 0
+     - 12,788
+     - 0 (router), 0 (ECO's routes and rule check after two further rounds); routing passed; deck clean in 75 of 374 windows; LVS passed
+
 2. Records
 ==========
 
@@ -362,5 +373,7 @@ stage that measures them.
   further reroute round on sign-off's routing lines), with the
   sign-off lines, stage slack, net capacitance, iteration 0 by cell master,
   the margins table and the layout picture in r23_signoff/.
-* t24: in specification 12.11 and r24_signoff.rst (the ECO's rule
-  check on run r23's ECO database).
+* t24 and r24: r24_signoff.rst (the ECO's rule check on run r23's ECO
+  database, then the full run that signed off), with the sign-off lines,
+  the ECO's lines, stage slack, net capacitance, the margins table and the
+  layout picture in r24_signoff/.

@@ -15,7 +15,7 @@ bpm_tile,hold_slack_ns,0.003185
 bpm_tile,max_delays_ns,1.16
 bpm_tile,period_ns,1.16257
 bpm_tile,power_mw,70.3172
-bpm_tile,setup_slack_ns,0.02483
+bpm_tile,setup_slack_ns,0.021666
 bpm_tile,synth_cells,76644
 bpm_tile,timed_endpoints,64098
-bpm_tile,wire_length_um,778585
+bpm_tile,wire_length_um,778620

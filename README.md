@@ -10,48 +10,56 @@ directions of the cluster ring with 144-bit flits. It is one flat block with
 nine SRAM macros, and the repository holds its RTL, testbench, protocol
 models, constraints, flow library and sign-off configuration.
 
-![Routed bpm_tile after the ECO, run r23: units in colour, macros and pin sides named](runs/r23_signoff/final.jpg)
+![Routed bpm_tile after the ECO, run r24: units in colour, macros and pin sides named](runs/r24_signoff/final.jpg)
 
 ## Status
 
-The tile is placed, clocked, routed, repaired by the routed ECO and
-through the sign-off, and it is not signed off. The latest sign-off is
-that of run r23 (record: [runs/r23_signoff.rst](runs/r23_signoff.rst)):
-`make signoff` from a clean clone of commit 12f6c94 beside the project's
-checkout, fast-forwarded during its detailed route to commit 565536d,
-which changed only the ECO's reroute script, the pending list and
-documents. It is the first full run that went through the ECO without a
-rerun. Its sign-off met timing at every corner in both modes (setup +24.8
-ps at SS, hold +3.2 ps at FF), slew and every electrical limit, the clocks,
-IR drop, LVS, the function checks and the goals, 26 checks in all. It ended
-SIGNOFF FAIL on two counts: routing is open with 27 lines of corner spacing
-and end-of-line rules between the ECO's new routes and the wires that it
-held, and drc failed only because its pending row, written from an earlier
-trial's markers, had nothing under it in the 75 windows that the deck drew
-(the row is now removed). The project's own checks passed but for net_rc
-and the sign-off itself; the stage-margin check passed for the first time.
-The figures in the table come from run r23 unless a row names another
-source. Runs are recorded in [runs/runs.rst](runs/runs.rst), and every open
-item stands in [signoff/pending](signoff/pending).
+bpm_tile is signed off: run r24 ended `SIGNOFF PASS bpm_tile: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record`
+(record: [runs/r24_signoff.rst](runs/r24_signoff.rst)). Run r24 is `make
+signoff THREADS=14 SIGNOFF_ARGS=--record` from a clean clone of commit
+411a5d5 beside the project's checkout, fast-forwarded during its global
+route to commit 8f0934c and during its detailed route to c641c78, both
+before its ECO stage began; they change only the ECO's scripts, its test,
+CI, the pending list and documents, which no stage before the ECO reads,
+and the record gives the steps. Its sign-off met timing at every corner in
+both modes (setup +21.7 ps at SS, hold +3.2 ps at FF), slew and every
+electrical limit, the clocks, IR drop, routing, the deck in its 75 of 374
+windows, LVS, the function checks and the goals. The project's own checks
+in the run passed but one: net_rc, the wire-capacitance estimate against
+extraction, stays over its bars (10.6% and 30.8% on placement against 5%
+and 15%), and is open in [signoff/pending](signoff/pending) with its cause.
+The stage-margin check passed. There is no release: the release waits on
+the net_rc bars, which the project's own definition of done includes.
+The figures in the table come from run r24 unless a row names another
+source. Runs are recorded in [runs/runs.rst](runs/runs.rst).
+
+Run r23, the run before, ended OPEN on routing alone in effect: 27 lines
+of corner spacing and end-of-line rules between the ECO's new routes and
+the wires that it held, which the router's own report did not name (and a
+drc failure on a stale pending row, since removed). The ECO holds every
+untouched net as special wiring while it routes, and the router keeps
+neither rule against special wiring. The ECO now follows each of its
+routes with the router's own rule check (`drt::check_drc`) in 20 um
+windows round the wires that the route made, with every net regular
+again, and routes the nets of each marker that names one of its nets once
+more (`flow/eco_check.tcl`, commit 8f0934c, specification 12.11). In run
+r24 the first check named 31 nets (29 of them those of run r23's 27
+lines, and the 2 nets of the route's own report), the second 4, and the
+third none; the ECO took 52 minutes in all.
 
 Run r22e's layout misses (25,337 V1 enclosure markers, 31,403 routing
 lines, a short and 4 missing M2 slivers) came from the ECO's own
 extraction: OpenRCX encodes every wire again as it extracts, and the ECO
-had extracted in the session that wrote its database. The ECO now runs
-each step in a session of its own (commit 12f6c94, specification 12.11):
-extraction apart, the repair and its route, and up to three reroutes of
-the nets that a route leaves with violations. What is left is the held
-wiring: the ECO holds every untouched net as special wiring while it
-routes, and the router keeps neither corner spacing nor end-of-line rules
-against special wiring, so its own report names none of the 27 lines.
+had extracted in the session that wrote its database. The ECO runs each
+step in a session of its own since commit 12f6c94.
 
-Against run r22, run r23's clock stage read setup +35.3 ps (run r22: -37.5),
+Against run r22, run r24's clock stage read setup +35.3 ps (run r22: -37.5),
 global route +24.1 ps (-44.6) and the routed database +23.4 ps (-46.2) on
 the flow's extraction. The router's first iteration counted 23,014
 violations (24,007) with AO32x1 and AO32x2 barred, and the route took 2
-hours 43 minutes (2 hours 59). The ECO added 214 hold buffers and 7 slew
-buffers in 29 minutes, its route of 978 nets taking 12 minutes 45 seconds
-and one reroute round of 2 nets 2 minutes 38 seconds.
+hours 30 minutes (2 hours 59). The ECO added 214 hold buffers and 7 slew
+buffers; its first route of 978 nets took 14 minutes 8 seconds.
 
 Against run r14, run r18 met the output setup (-57.1 ps), the clock-gate
 enable setup (-32.0 ps) and the clock slew (101.3 ps), cut the slew misses
@@ -80,40 +88,38 @@ netlist byte for byte in two syntheses of commit 1ed9412.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | sign-off setup +24.8 ps (ccw_in_flit[55]); flow: placement +72.8, clock stage +35.3, global route +24.1, routed +23.4, after the ECO +23.4 ps | run r23 |
-| Hold, fast corner | met | sign-off +3.2 ps at FF (ring input register to a ring buffer entry), +13.2 ps at TT, +17.8 ps at SS; flow: routed -34.6, after the ECO +3.0 ps | run r23 |
-| Burst acquires a cycle | at least 1.0 | 1.000 | run r23, sign-off bench |
-| Burst releases a cycle | at least 1.0 | 1.000 | run r23, sign-off bench |
-| Acquire latency | at most 8 cycles | 6 cycles | run r23, sign-off bench |
-| Standard cells | 72,500 planned | 76,644 after synthesis, 81,101 after the ECO; the sign-off size check passed | run r23 |
-| Die area | at most 37,171 um2 | 37,170.0 um2 (219.564 x 169.29 um) | run r23, sign-off |
-| Utilization | 54% | 53.4% of the core on the routed layout (`scripts/check_floorplan.py`) | run r23 |
-| SLVT share of instances | at most 35% | 21.4% of 81,101 cells | run r23, `make vt-share` |
-| Scan | 16 chains | all 16 shift their pattern through the final netlist (15,341 flops) | run r23, `scripts/scan_shift.py` |
-| Control outputs after reset | never unknown | known from release on, four-state Icarus | run r23, `make xcheck` |
-| Coverage | 90% of lines and branches | pass (3 of 3 items) | run r23, sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | run r23, sign-off mutants |
-| Ring port registers against the mean | within 58.1 ps | 25.6 ps at SS over all 666 port registers (sign-off clocks); ring registers 20.1 ps at SS, 12.6 ps at FF (own clock report) | run r23 |
-| Clock slew | 60 ps | 43.5 ps at TT (sign-off clocks), 48.8 ps at SS (own clock report) | run r23 |
-| Slew | 0.32 ns | met at every corner (electrical 13 of 13); flow: 176 violations on the routed database, 0 after the ECO | run r23, sign-off electrical |
-| Net capacitance, estimate against extracted | 5% at the median, 15% at the 90th percentile | placement 10.6% and 30.8%, global route 9.6% and 31.3% over 14,796 nets (open) | run r23, `make net-rc` |
-| Stage margins | sign-off no worse than each stage less its margin | held at every stage for setup and hold (setup: placement lost 48.0 ps against 70, the clock stage 10.5 against 80, global route gained 0.7) | run r23, `make check-margins` |
-| Detailed route | no violation | full route 0 (2 h 43 min on 14 threads, with trials beside it; iteration 0 23,014); the ECO's route 0 after one reroute round | run r23 |
-| DRC, LVS, routing | clean | LVS passed; routing open with 27 lines of corner spacing and end-of-line rules against the ECO's held wires; the deck judged nothing in its 75 windows and failed only on its stale pending row | run r23, sign-off |
-| Power, workload at TT | reported | 70.32 mW (estimate: typical-only SRAM views; 58.17 mW in the SRAMs) | run r23, sign-off power |
-| IR drop | at most 3% | 1.68% (11.8 mV) (estimate, from the SRAM powers) | run r23, sign-off ir |
-| Antennas | none | the kit has no antenna rules (sign-off N/A) | run r23 |
+| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | sign-off setup +21.7 ps (ccw_in_flit[55]); flow: placement +72.8, clock stage +35.3, global route +24.1, routed +23.4, after the ECO +23.4 ps | run r24 |
+| Hold, fast corner | met | sign-off +3.2 ps at FF (ring input register to a ring buffer entry), +13.2 ps at TT, +14.6 ps at SS; flow: routed -34.6, after the ECO +3.0 ps | run r24 |
+| Burst acquires a cycle | at least 1.0 | 1.000 | run r24, sign-off bench |
+| Burst releases a cycle | at least 1.0 | 1.000 | run r24, sign-off bench |
+| Acquire latency | at most 8 cycles | 6 cycles | run r24, sign-off bench |
+| Standard cells | 72,500 planned | 76,644 after synthesis, 81,101 after the ECO; the sign-off size check passed | run r24 |
+| Die area | at most 37,171 um2 | 37,170.0 um2 (219.564 x 169.29 um) | run r24, sign-off |
+| Utilization | 54% | 53.4% of the core on the routed layout (`scripts/check_floorplan.py`) | run r24 |
+| SLVT share of instances | at most 35% | 21.4% of 81,101 cells | run r24, `make vt-share` |
+| Scan | 16 chains | all 16 shift their pattern through the final netlist (15,341 flops) | run r24, `scripts/scan_shift.py` |
+| Control outputs after reset | never unknown | known from release on, four-state Icarus | run r24, `make xcheck` |
+| Coverage | 90% of lines and branches | pass (3 of 3 items) | run r24, sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | run r24, sign-off mutants |
+| Ring port registers against the mean | within 58.1 ps | 25.6 ps at SS over all port registers (sign-off clocks); ring registers 25.4 ps at SS, 18.6 ps at FF (own clock report) | run r24 |
+| Clock slew | 60 ps | 43.5 ps at TT (sign-off clocks), 33.4 ps at SS (own clock report) | run r24 |
+| Slew | 0.32 ns | met at every corner (electrical 13 of 13); flow: 176 violations on the routed database, 0 after the ECO; slew-margin check 1.696 at p99, asking 41.0% against 46% | run r24, sign-off electrical |
+| Net capacitance, estimate against extracted | 5% at the median, 15% at the 90th percentile | placement 10.6% and 30.8%, global route 9.6% and 31.3% over 14,796 nets (open) | run r24, `make net-rc` |
+| Stage margins | sign-off no worse than each stage less its margin | held at every stage for setup and hold (setup: placement lost 51.1 ps against 70, the clock stage 13.6 against 80, global route 2.4 against 30) | run r24, `make check-margins` |
+| Detailed route | no violation | full route 0 (2 h 30 min on 14 threads; iteration 0 23,014); the ECO's routes 0, and its rule check 0 markers on its nets after two further rounds | run r24 |
+| DRC, LVS, routing | clean | routing passed, LVS passed, the deck found nothing in its 75 of 374 windows (on trial t24's layout, two further draws of 75 windows found nothing either) | run r24, sign-off |
+| Power, workload at TT | reported | 70.32 mW (estimate: typical-only SRAM views; 58.17 mW in the SRAMs) | run r24, sign-off power |
+| IR drop | at most 3% | 1.68% (11.8 mV) (estimate, from the SRAM powers) | run r24, sign-off ir |
+| Antennas | none | the kit has no antenna rules (sign-off N/A) | run r24 |
 
-Closed in run r23: setup and hold at every corner in both modes, slew
+Closed in run r24: setup and hold at every corner in both modes, slew
 and the other electrical limits, the clocks (slew and port register
-spread), IR drop, LVS, gate-level simulation, the function checks,
-equivalence, the throughput and latency goals, scan, the SLVT share, the
-size, the stage margins, the slew-margin check, the lock comparison, and
-one `make signoff` from a clean clone through the ECO without a rerun.
-Open: the routing check's 27 lines against the ECO's held wiring, the deck
-on the windows that it did not draw there, the net capacitance bars, and
-so the sign-off itself. The drc pending row that failed run r23 is
-removed.
+spread), IR drop, routing, the deck's windows, LVS, gate-level simulation,
+the function checks, equivalence, the throughput and latency goals, scan,
+the SLVT share, the size, the stage margins, the slew-margin check, the
+lock comparison, and the sign-off itself, from one `make signoff` of a
+clean clone through the ECO without a rerun. Open: the net capacitance
+bars (net_rc), and so the release.
 
 ## Known weaknesses
 
@@ -169,21 +175,22 @@ removed.
   +35.3 ps.
 - The routed ECO holds every untouched net as special wiring while it
   routes the nets that it changed, so that the router cannot move them,
-  and the router keeps neither corner spacing nor the M5 end-of-line rules
-  against special wiring: 27 routing lines in run r23, and 28 with 6 deck
-  markers on run r22's database (trial r22g), which its own report did not
-  name. One more reroute round on the 29 nets of run r23's lines took them
-  to 2 (trial r23b), but that round needs a rule check of the flow's own to
-  find its nets: the router's check over the whole die ran out of memory at
-  42 GB. Left as regular
-  nets with their guides, the untouched nets are taken up by the router
-  (1,129,427 violations at 30% of the first iteration, run r22f); left as
-  regular wires without guides, the router printed no progress in the
-  first ten minutes of its first iteration and grew to 12.9 GB, and that
-  trial (r22h) was stopped to keep memory for run r23. New and resized cells
-  borrow the access points of placed twins, since the router's own pin
-  access crashed as it wrote them back (run r22c).
-- The router's first iteration leaves 23,014 markers in run r23, with
+  and the router keeps neither corner spacing nor the end-of-line rules
+  against special wiring and does not report them (27 routing lines in run
+  r23). The ECO now finds them with the router's own rule check in windows
+  round its routes and routes their nets again (run r24: 31, then 4, then
+  none). The check covers only the windows of 20 um round the ECO's wires,
+  widened by 1 um, and acts only on markers that name one of the ECO's
+  nets; a rule whose reach exceeds 1 um, or a violation between two held
+  nets, would go past it to sign-off. The whole die in one check went past
+  42 GB. Left as regular nets with their guides, the untouched nets are
+  taken up by the router (1,129,427 violations at 30% of the first
+  iteration, run r22f); left as regular wires without guides, the router
+  printed no progress in the first ten minutes of its first iteration and
+  grew to 12.9 GB (trial r22h, stopped). New and resized cells borrow the
+  access points of placed twins, since the router's own pin access crashed
+  as it wrote them back (run r22c).
+- The router's first iteration leaves 23,014 markers in runs r23 and r24, with
   AO32x1 and AO32x2 barred (24,007 in run r22, 31,981 in run r18). The
   scan flops carry the most (6,447, 42.0 a hundred cells); per cell the
   most sit on OA33x2 (167.3 a hundred cells, 49 cells), ICGx1 (56.2) and
@@ -217,6 +224,7 @@ The project needs these tools, all on the machine's path:
 - Verilator 5 for the testbench (sign-off builds it), and Icarus Verilog
   for the scan shift and four-state reset simulations.
 - Rumur, from Debian's `rumur` package, for `make model`.
+- Tcl 8.6 (`tclsh`, Debian's `tcl` package) for `make eco-check-test`.
 
 ## Use
 
@@ -229,7 +237,9 @@ through placement with its own checks (every endpoint constrained, every
 constraint matching, legal macros, connected supplies, the floorplan
 targets), the floorplan check against a bad floorplan, and early sign-off on
 the placed database, the platform check, and the four-state reset and SLVT
-share checks, each own check with its bad case. A clean clone of commit
+share checks, each own check with its bad case, and the ECO's reading of
+the router's rule check on known and broken reports (`make eco-check-test`,
+added in commit 8f0934c and run on its own since). A clean clone of commit
 bca1b84 passed it (10 passed, 0 failed) in 37 minutes on 15 cores, with a
 detailed route running beside it. The four-state check rewrites two RTL
 constructs that Icarus 13 cannot read (a named assignment pattern and one
@@ -247,7 +257,7 @@ Other targets:
 | `make clock`, `make grt`, `make route`, `make final`, `make gds` | the later stages, each from the database of the one before |
 | `make views` | hand-off views in `build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes with fixed reference pins |
 | `make signoff` | the layout to GDS, then side by side: the views, the project's own checks on the final layout with the stage reports and the routed picture, and every group of `signoff run signoff/bpm_tile.toml` |
-| `make eco` | timing ECO on the routed database (`flow/eco.tcl`): hold-cell trim, design, setup and hold repair on extracted wires, and a route of the changed nets alone; `make signoff` runs it between the route and the final stage |
+| `make eco` | timing ECO on the routed database (`flow/eco.tcl`): hold-cell trim, design, setup and hold repair on extracted wires, a route of the changed nets alone, and the router's rule check in windows round each route with up to three further rounds; `make signoff` runs it between the route and the final stage |
 | `make final-reports`, `make final-picture` | slack of each stage at both corners and the final layout's picture |
 | `make net-rc`, `make net-rc-test` | placement and global-route estimates of net capacitance against the extraction, judged against their bars, and the bad case; `make layer-rc-table LAYER_RC_RUN=NAME` fits `flow/layer_rc_table.tcl` from the same tables |
 | `make check-platform` | the run-time platform against the installed kit: only the M7 top signal layer and the added don't-use cells may differ; `check-platform-test` shows it failing on `tests/cases/platform_bad.sh` |
