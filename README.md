@@ -20,8 +20,9 @@ not applicable: frozen, antenna, rebuilt, levels, faults, record`
 signoff THREADS=14 SIGNOFF_ARGS=--record` from a clean clone of commit
 411a5d5 beside the project's checkout, fast-forwarded during its global
 route to commit 8f0934c and during its detailed route to c641c78, both
-before its ECO stage began; they change only the ECO's scripts, its test,
-CI, the pending list and documents, which no stage before the ECO reads,
+before its ECO stage began; they change only the ECO's scripts and its
+list of inputs in the Makefile, its test, CI, the pending list and
+documents, which no stage before the ECO reads,
 and the record gives the steps. Its sign-off met timing at every corner in
 both modes (setup +21.7 ps at SS, hold +3.2 ps at FF), slew and every
 electrical limit, the clocks, IR drop, routing, the deck in its 75 of 374
@@ -34,10 +35,10 @@ the net_rc bars, which the project's own definition of done includes.
 The figures in the table come from run r24 unless a row names another
 source. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
-Run r23, the run before, ended OPEN on routing alone in effect: 27 lines
-of corner spacing and end-of-line rules between the ECO's new routes and
-the wires that it held, which the router's own report did not name (and a
-drc failure on a stale pending row, since removed). The ECO holds every
+Run r23, the run before, ended SIGNOFF FAIL: routing was open with 27
+lines of corner spacing and end-of-line rules between the ECO's new routes
+and the wires that it held, which the router's own report did not name,
+and drc failed only on a stale pending row, since removed. The ECO holds every
 untouched net as special wiring while it routes, and the router keeps
 neither rule against special wiring. The ECO now follows each of its
 routes with the router's own rule check (`drt::check_drc`) in 20 um
