@@ -239,10 +239,10 @@ constraint matching, legal macros, connected supplies, the floorplan
 targets), the floorplan check against a bad floorplan, and early sign-off on
 the placed database, the platform check, and the four-state reset and SLVT
 share checks, each own check with its bad case, and the ECO's reading of
-the router's rule check on known and broken reports (`make eco-check-test`,
-added in commit 8f0934c and run on its own since). A clean clone of commit
-bca1b84 passed it (10 passed, 0 failed) in 37 minutes on 15 cores, with a
-detailed route running beside it. The four-state check rewrites two RTL
+the router's rule check on known and broken reports (`make eco-check-test`).
+A clean clone of commit da6b6bb passed `.ci/run` (11 passed, 0 failed) in
+24 minutes on 15 cores, with a fresh HOME and an empty build folder.
+The four-state check rewrites two RTL
 constructs that Icarus 13 cannot read (a named assignment pattern and one
 indexed loop) in run-time copies, without changing what they do.
 
