@@ -1879,15 +1879,98 @@ once with the platform's RC and once with the table, at the slow corner.
      - 29.0%
      - Fails both limits
 
-The table removes the bias of the placement estimate but not the spread,
-which comes from the extraction itself. Nets with nine tenths or more of
-their wire on M4 (874 nets) extract between 0.134 and 0.224 fF/um from
-the 10th to the 90th percentile, as the neighbours of each wire differ. Even
-the exact routed length of every net on every layer, times the table's
-capacitance, gives a median error of 7.5% and 23.1% at the 90th percentile.
-No table of one value per layer can therefore meet the limits on this
-block, and the estimates stay within about 10% at the median and 30% at the
-90th percentile.
+The table removes the bias of the placement estimate but not the spread.
+On run r24, with the same table, the placement estimate read 10.6% at the
+median and 30.8% at the 90th percentile and the global-route estimate 9.6%
+and 31.3%, over 14,796 nets.
+
+Three ways of bringing the estimates within the bars were measured on run
+r24's own databases by ``make net-rc-bounds``
+(``flow/report_net_estimates.tcl`` and ``scripts/net_rc_bounds.py``), each
+fitted on the very nets that it is judged on, which flatters it:
+
+1. The table refitted to the final run itself, for the placement estimate
+   as one value per um of Steiner length and as one value for horizontal
+   and one for vertical Steiner length (``set_wire_rc -h_capacitance
+   -v_capacitance``), and for the global-route estimate as one value per
+   layer of the guides. The horizontal layers (M2, M4, M6) extract higher
+   than the vertical ones, so the direction split is the best of these.
+2. The same tables searched value by value for the lowest 90th percentile
+   rather than fitted by least squares.
+3. The bound for any table of one value per layer: each net's exact routed
+   length on each layer times the layer's value, fitted both ways. No
+   estimate made before routing knows the lengths better.
+
+.. list-table:: Wire capacitance against extraction, run r24, 14,796 signal nets of more than 10 um (make net-rc-bounds)
+   :header-rows: 1
+   :widths: 44 14 14 14
+
+   * - Estimate and table
+     - Median bias
+     - Median error
+     - 90th percentile
+   * - Placement, flow table
+     - +4.0%
+     - 10.6%
+     - 30.8%
+   * - Placement, one value refitted (0.1790 fF/um)
+     - 0.0%
+     - 10.0%
+     - 28.3%
+   * - Placement, horizontal 0.1946 and vertical 0.1562 fF/um
+     - -0.3%
+     - 8.3%
+     - 25.2%
+   * - Placement, direction values for the lowest 90th percentile
+     - -3.2%
+     - 8.6%
+     - 24.8%
+   * - Global route, flow table
+     - +6.2%
+     - 9.6%
+     - 31.3%
+   * - Global route, one value per guide layer refitted
+     - -2.2%
+     - 8.4%
+     - 26.0%
+   * - Global route, guide layer values for the lowest 90th percentile
+     - -5.0%
+     - 9.5%
+     - 25.1%
+   * - Routed length per layer, least squares (bound)
+     - -1.2%
+     - 6.9%
+     - 21.7%
+   * - Routed length per layer, lowest 90th percentile (bound)
+     - -3.5%
+     - 7.7%
+     - 20.8%
+
+Every row fails both bars, the bound included, so no table of one value
+per layer, for any estimate that the flow can make before routing, meets
+them on this block. The cause is the coupling capacitance. The extraction
+splits each net's wire capacitance into a part to ground and a part to
+its neighbours; the coupling part is 56.6% of the total at the median
+(39.1% to 71.7% from the 10th to the 90th percentile) and depends on which
+wires the router lays beside each net. Against its own per-layer fit to
+the routed lengths, the coupling part is off by 16.7% at the median and
+52.5% at the 90th percentile, the ground part by 8.1% and 26.9%. The
+fitted ground part plus each net's extracted coupling comes within 3.5%
+at the median and 11.0% at the 90th percentile, which meets both bars:
+the spread is the neighbours', which only the routed layout fixes.
+
+With the pins' capacitance added to both sides (the net's whole load, as
+the driver sees it), the flow's estimates read 5.7% and 22.1% (placement)
+and 5.4% and 18.9% (global route), and the routed-length bound 3.9% and
+17.1%; the bars are judged on the wire capacitance alone, as in
+``make net-rc``, and these figures do not change that result.
+
+The flow keeps the table fitted to run r14, with which the stages of runs
+r23 and r24 closed. The direction split and the refit would narrow the
+placement and global-route figures by 1 to 6 points, but none of them
+reaches either bar, and each would change every stage's repair against the
+closed runs. ``make net-rc`` stays the judge of the bars and fails on every
+run; the item is open in the pending list with this cause.
 
 12.10 Slew and ECO margins
 --------------------------

@@ -16,26 +16,8 @@ set stage   $::env(NET_CAP_STAGE)
 set reports $::env(FLOW_REPORTS)
 
 # ---- nets of 10 um and more (scripts/net_length.py)
-set lengths [dict create]
-set in [open $reports/net_length.csv]
-gets $in
-while {[gets $in line] >= 0} {
-  lassign [split $line ,] name type length
-  dict set lengths $name [list $type $length]
-}
-close $in
-if {[dict size $lengths] == 0} {
-  error "report_net_cap: net_length.csv lists no net"
-}
-
-# wire_cap NAME: wire capacitance of a net at the slow corner (fF), or an
-# empty string for a net that the database does not hold
-set scene [sta::find_scene slow]
-proc wire_cap {name} {
-  set net [get_nets -quiet $name]
-  if {$net eq ""} { return "" }
-  return [format %.3f [sta::capacitance_sta_ui [$net wire_capacitance $::scene max]]]
-}
+source [file dirname [info script]]/net_cap_common.tcl
+set lengths [read_net_lengths $reports report_net_cap]
 
 switch $stage {
   grt {

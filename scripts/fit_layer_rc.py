@@ -8,11 +8,12 @@
 # net_length.py's, both from the same final database as SPEF.
 import argparse
 import csv
-import gzip
 import re
 import sys
 
 import numpy
+
+from rc_common import bare, log_least_squares, read_spef
 
 MIN_SHARE = 0.01
 
@@ -25,27 +26,6 @@ parser.add_argument("--rules", required=True)
 parser.add_argument("--run", required=True)
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
-
-
-def log_least_squares(matrix, target):
-    # Least squares on the log of estimate over extracted, so that every net
-    # counts by its ratio and the fit centres the ratio rather than leaning
-    # low, as a fit on the plain relative error does when the ratios spread.
-    # Gauss-Newton from the fit on the relative error, with the step halved
-    # while it would take an estimate to zero or below.
-    keep = (target > 0) & (matrix.sum(axis=1) > 0)
-    matrix, target = matrix[keep], target[keep]
-    solution, *_ = numpy.linalg.lstsq(matrix / target[:, None], numpy.ones_like(target), rcond=None)
-    for _ in range(50):
-        estimate = matrix @ solution
-        residual = numpy.log(estimate / target)
-        step, *_ = numpy.linalg.lstsq(matrix / estimate[:, None], -residual, rcond=None)
-        while (matrix @ (solution + step)).min() <= 0:
-            step /= 2
-        solution = solution + step
-        if numpy.abs(step).max() < 1e-9 * numpy.abs(solution).max():
-            break
-    return solution
 
 
 # ---- kit values
@@ -119,43 +99,11 @@ for index in fitted:
 
 # ---- resistance from the SPEF
 # Total resistance of each net, fitted over its per-layer lengths and vias.
-# Names are matched without their escapes, which the SPEF and the database
-# place differently.
-def bare(name):
-    return name.replace("\\", "")
-
-
-wanted = {bare(net) for net, *_ in nets}
-names = {}
-resistance_of = {}
-opener = gzip.open if arguments.spef.endswith(".gz") else open
-with opener(arguments.spef, "rt") as spef:
-    section = None
-    current = None
-    for line in spef:
-        if line.startswith("*NAME_MAP"):
-            section = "map"
-            continue
-        if section == "map":
-            words = line.split()
-            if len(words) == 2 and words[0].startswith("*"):
-                names[words[0]] = bare(words[1])
-                continue
-            if line.strip() == "":
-                continue
-            section = None
-        if line.startswith("*D_NET"):
-            name = names.get(line.split()[1], bare(line.split()[1]))
-            current = name if name in wanted else None
-            if current:
-                resistance_of[current] = 0.0
-            section = None
-        elif line.startswith("*RES"):
-            section = "res"
-        elif line.startswith("*END") or line.startswith("*CAP") or line.startswith("*CONN"):
-            section = None
-        elif section == "res" and current:
-            resistance_of[current] += float(line.split()[3])
+try:
+    spef_nets = read_spef(arguments.spef, {bare(net) for net, *_ in nets})
+except ValueError as error:
+    sys.exit(f"fit_layer_rc: {error}")
+resistance_of = {name: entry["resistance"] for name, entry in spef_nets.items()}
 
 have = numpy.array([resistance_of.get(bare(net), 0.0) > 0 for net, *_ in nets])
 resistance = {}

@@ -30,6 +30,7 @@ reports_lane() {
   step reports        make final-reports THREADS=1
   step net_rc         make net-rc THREADS=1
   step net_rc_bad     make net-rc-test
+  step net_rc_bounds  make net-rc-bounds THREADS=1
   step floorplan      make check-floorplan FLOORPLAN_DATABASE="$final"
   step floorplan_bad  make check-floorplan-test
   step vt_share       make vt-share OWNCHECK_DATABASE="$final"

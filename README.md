@@ -260,7 +260,7 @@ Other targets:
 | `make signoff` | the layout to GDS, then side by side: the views, the project's own checks on the final layout with the stage reports and the routed picture, and every group of `signoff run signoff/bpm_tile.toml` |
 | `make eco` | timing ECO on the routed database (`flow/eco.tcl`): hold-cell trim, design, setup and hold repair on extracted wires, a route of the changed nets alone, and the router's rule check in windows round each route with up to three further rounds; `make signoff` runs it between the route and the final stage |
 | `make final-reports`, `make final-picture` | slack of each stage at both corners and the final layout's picture |
-| `make net-rc`, `make net-rc-test` | placement and global-route estimates of net capacitance against the extraction, judged against their bars, and the bad case; `make layer-rc-table LAYER_RC_RUN=NAME` fits `flow/layer_rc_table.tcl` from the same tables |
+| `make net-rc`, `make net-rc-test` | placement and global-route estimates of net capacitance against the extraction, judged against their bars, and the bad case; `make layer-rc-table LAYER_RC_RUN=NAME` fits `flow/layer_rc_table.tcl` from the same tables; `make net-rc-bounds` fits tables by direction and by layer on the run's own nets and gives the bound that the routed lengths set (specification 12.9), and judges nothing |
 | `make check-platform` | the run-time platform against the installed kit: only the M7 top signal layer and the added don't-use cells may differ; `check-platform-test` shows it failing on `tests/cases/platform_bad.sh` |
 | `make scan-shift`, `make xcheck`, `make vt-share` | the project's own checks: scan shift through every chain on the placed netlist, four-state reset simulation, SLVT share; each has a `-test` target that shows it fails on its bad case in `tests/cases/` |
 
