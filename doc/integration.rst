@@ -186,17 +186,19 @@ as driven by a BUFx2_ASAP7_75t_R and every output into a load of 5 fF.
 The delays count from the clock arrival at one register inside the tile,
 the register whose arrival lies nearest the mean of all registers of that
 clock. The hand-off SDC names its clock pin as the reference pin of every
-port delay. The ring port registers lie within 35.8 ps of that mean at the
-slow corner (run r14, sign-off). The reset inputs carry no budget. Their
+port delay. The port registers lie within 25.6 ps of that mean at the
+slow corner (run r25, sign-off's clock check), the ring port registers
+alone within 20.1 ps at SS and 12.6 ps at FF (run r25, the project's clock
+report of the final database, ``make clock-reports``). The reset inputs carry no budget. Their
 assertion is held inside the tile to 1,160 ps, and their release is
 synchronized.
 
 The Liberty models count from the clock pin of the tile, so the mean
 arrival must be added to a port's model values before they are held
-against its budget. The mean arrivals on the final database of run r14,
-with its extracted parasitics, are given below (ps).
+against its budget. The mean arrivals on the final database of run r25,
+with the flow's extraction of the routed wires, are given below (ps).
 
-.. list-table:: Mean register clock arrival, run r14
+.. list-table:: Mean register clock arrival, run r25
    :header-rows: 1
    :widths: 30 35 35
 
@@ -204,17 +206,18 @@ with its extracted parasitics, are given below (ps).
      - SS
      - FF
    * - core_clk
-     - 439.8
-     - 242.8
+     - 405.2
+     - 228.9
    * - ingress_clk
      - 186.5
-     - 96.1
+     - 101.8
 
 The external delay of a ring port is the part of the hop that belongs to
 the chip: the launch at the neighbouring stop, the wire and its repeaters,
 and the clock skew between the two stops. The tile meets the rest of the
-period inside (bpm_tile specification, section 9), except at the output
-named in section 11.
+period inside (bpm_tile specification, section 9). On run r25 the least
+setup slack at a ring port is +21.7 ps at ``ccw_in_flit[55]`` (sign-off,
+SS, 5% derate).
 
 7. Pin map
 ==========
@@ -253,7 +256,7 @@ across.
      - M5
      - 84
 
-The die of run r14 is 219.564 um by 169.29 um. Every layer from M1 to M9
+The die of run r25 is 219.564 um by 169.29 um. Every layer from M1 to M9
 is obstructed over the whole block.
 
 8. Power
@@ -269,22 +272,22 @@ inside the tile, so the chip grid must hold its drop at the tile's pins to
 the chip's total budget less the tile's 3%. With a total budget of 5%, for
 example, the chip grid has 2% up to the tile's pins.
 
-The measured figures are given below (run r14, sign-off). Both rest on the
+The measured figures are given below (run r25, sign-off). Both rest on the
 typical-only SRAM views and are estimates.
 
-.. list-table:: Power and static IR drop, run r14
+.. list-table:: Power and static IR drop, run r25
    :header-rows: 1
    :widths: 40 60
 
    * - Quantity
      - Value
    * - Power, workload at TT
-     - 70.44 mW, of which 58.15 mW in the SRAMs, 5.22 mW in the clock
-       and 1.46 mW leakage
+     - 70.32 mW, of which 58.17 mW in the SRAMs, 4.65 mW in the clock
+       and 1.48 mW leakage
    * - Static IR drop, VDD
      - 1.68% (11.8 mV), worst at the ingress FIFO register file
    * - Static IR drop, VSS
-     - 1.59%
+     - 1.59% (11.1 mV), at the same place
 
 9. Scan
 =======
@@ -298,9 +301,9 @@ their outputs are controlled only through the reset pins.
 
 The SDFH scan flops invert the scan input, so a chain inverts at every
 stage, and a chain with an odd number of flops delivers its pattern
-inverted. The chains of run r14 are listed below.
+inverted. The chains of run r25 are listed below.
 
-.. list-table:: Scan chains, run r14
+.. list-table:: Scan chains, run r25
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -308,21 +311,22 @@ inverted. The chains of run r14 are listed below.
      - Clock
      - Flops
      - Pattern at scan_out
-   * - 0 to 6, 8 to 13
+   * - 0, 2, 4, 5, 6, 8, 11, 12, 13, 14
      - core_clk
-     - 1,008 each
+     - 1,028, 928, 1,076, 962, 1,032, 1,024, 1,012, 1,012, 1,000, 1,024
      - As shifted in
-   * - 7, 14
+   * - 1, 3, 7, 9, 10
      - core_clk
-     - 1,009 each
+     - 1,041, 1,037, 993, 1,013, 999
      - Inverted
    * - 15
      - ingress_clk
      - 160
      - As shifted in
 
-All 16 chains shift their pattern through the final netlist of run r14
-(15,282 flops).
+The chains keep the flops under one clock gate together, so their lengths
+differ. All 16 chains shift their pattern through the final netlist of run
+r25 (15,341 flops, ``make scan-shift``).
 
 10. Views
 =========
@@ -358,14 +362,17 @@ stands.
      - Constraints of the tile in functional and shift mode, with the
        reference pins named (section 6) and no file sourced
 
-On the final database of run r14 every view passes its check: the LEF
-pins lie on their planned edges and layers, the netlist has the ports of
-the RTL, the SDC names its reference pins and sources nothing, and every
-port with a budget has its arc at all three corners. Against the budgets,
-the slow model leaves at least 14.0 ps on the ring inputs and 40.8 ps on
-the ring outputs (at ``cw_out_flit[115]``). The models carry no derate,
-whereas sign-off, with its 5% derate, reads -57.1 ps at that output
-(section 11).
+On the final database of run r25, the released database, every view
+passes its check (``make views`` inside ``make signoff``): the LEF has the
+804 signal pins on their planned edges and layers and VDD and VSS on M8
+and M9, the netlist has the 804 port bits of the RTL, the SDC of each mode
+has both clocks, names its 2 reference pins and sources nothing, and 799
+ports with a budget have the arc of their budget at all three corners.
+Against the budgets, the slow model leaves at least 25.9 ps on the ring
+inputs (at ``ccw_in_flit[55]``), 288.8 ps on the ring outputs (at
+``ccw_in_credit[0]``), 376.1 ps on the status outputs, 1,102.4 ps on the
+ingress inputs and 1,138.1 ps on ``ingress_tready``. The models carry no
+derate; sign-off, with its 5% derate, reads +21.7 ps at ``ccw_in_flit[55]``.
 
 The SRAM and register file macros have one Liberty view, a typical one,
 which every corner reads. The Liberty models at all three corners, the
@@ -377,8 +384,9 @@ for this reason.
 11. Known weaknesses
 ====================
 
-The tile is signed off (run r24, ``runs/r24_signoff.rst``). The points
-below stand in that sign-off.
+The tile is signed off and released as 1.0 (run r25,
+``runs/r25_release.rst``: ``SIGNOFF PASS`` from ``make signoff`` and from
+the release bars). The points below stand in that sign-off.
 
 .. list-table:: Open points
    :header-rows: 1
@@ -389,7 +397,7 @@ below stand in that sign-off.
    * - Routing rules after the ECO
      - The ECO checks its own routes with the router's rule check in
        windows 1 um round their wires, and only markers that name one of
-       its nets. Sign-off's routing check passed on run r24; the deck
+       its nets. Sign-off's routing check passed on run r25; the deck
        judged 75 of 374 windows. Internal to the tile.
    * - Hold, FF
      - Met with +3.2 ps from a ring input register to a ring buffer entry
@@ -408,6 +416,13 @@ below stand in that sign-off.
      - The kit has no LVS deck, so connectivity was checked by tracing
        metal to the pins, and no antenna rules, so antennas are not
        signed off.
+   * - Wire capacitance estimate
+     - The flow's estimates before routing miss the project's bars against
+       extraction (10.6% at the median and 30.8% at the 90th percentile on
+       placement, run r25; bpm_tile specification, section 12.9). Every
+       sign-off figure rests on the extraction of the routed layout, not
+       on these estimates; a parent that times the tile before routing
+       should use the Liberty models or the SPEF.
    * - Ring link proof
      - Progress on a four-stop ring has no result. Deadlock freedom there
        is checked only in a reduced model (one tag, no reset skew).

@@ -1882,7 +1882,9 @@ once with the platform's RC and once with the table, at the slow corner.
 The table removes the bias of the placement estimate but not the spread.
 On run r24, with the same table, the placement estimate read 10.6% at the
 median and 30.8% at the 90th percentile and the global-route estimate 9.6%
-and 31.3%, over 14,796 nets.
+and 31.3%, over 14,796 nets. Run r25, the release run, read the same
+figures, and ``make net-rc-bounds`` inside its ``make signoff`` gave the
+table below again to the decimal.
 
 Three ways of bringing the estimates within the bars were measured on run
 r24's own databases by ``make net-rc-bounds``
@@ -2129,6 +2131,8 @@ its check of 26 windows named 4, round 2 routed those and its check of 13
 windows named none. The ECO took 52 minutes on 14 threads, 13 of them in
 the three checks and 11 in the two rounds, and read setup +23.4 ps and
 hold +3.0 ps after it. Sign-off passed, routing, the deck and LVS with it.
+Run r25, the release run, repeated run r24's ECO net for net, marker for
+marker and round for round, in 19 minutes on a faster machine.
 
 13. Protocol models
 ===================

@@ -166,10 +166,14 @@ The project's own checks in ``make signoff`` (20 passed, 1 failed):
   the views and every bad case passed.
 * signoff passed (above).
 
-The own clock report of the final database (flow extraction) put the core
+The own clock report of the clock stage (estimated wires) put the core
 clock's sinks between 370.7 and 463.7 ps at SS (mean 422.0), the ring port
 registers within 25.4 ps of the mean at SS and 18.6 ps at FF, and the worst
-register clock slew at 33.4 ps at SS.
+register clock slew at 33.4 ps at SS. This paragraph first gave these
+figures as the final database's; the report of the final database was not
+read on run r24. Run r25, whose routed database has the SHA-1 of run
+r24's and whose sign-off figures are run r24's, gives it
+(r25_release.rst).
 
 The final layout picture (r24_signoff/final.jpg) shows the units, the SRAMs
 and the pin sides.

@@ -336,6 +336,17 @@ stage that measures them.
      - 12,788
      - 0 (router), 0 (ECO's routes and rule check after two further rounds); routing passed; deck clean in 75 of 374 windows; LVS passed
 
+   * - r25
+     - 9fb5ceb (release 1.0)
+     - ``make signoff`` from a clean clone beside the checkout, then ``signoff run --release``; r24's design and flow, with ``make net-rc-bounds`` among the own checks (an earlier start on 145ba67 was ended by a machine stop in its ECO)
+     - SIGNOFF PASS (29 passed), release bars PASS (29 passed); own checks 21 of 22 steps passed, net_rc failed
+     - +21.7
+     - 0
+     - +3.2
+     - 0
+     - 12,788
+     - 0 (router), 0 (ECO's routes and rule check after two further rounds); routing passed; deck clean in 75 of 374 windows (each run); LVS passed
+
 2. Records
 ==========
 
@@ -377,3 +388,8 @@ stage that measures them.
   database, then the full run that signed off), with the sign-off lines,
   the ECO's lines, stage slack, net capacitance, the margins table and the
   layout picture in r24_signoff/.
+* r25: r25_release.rst (the release run: ``make signoff`` from a clean
+  clone and the release bars; the own clock report of the final database),
+  with the sign-off and release lines, the ECO's lines, stage slack, net
+  capacitance, net-rc-bounds, the margins table and the layout picture in
+  r25_release/.
