@@ -1886,10 +1886,11 @@ and 31.3%, over 14,796 nets. Run r25, the release run, read the same
 figures, and ``make net-rc-bounds`` inside its ``make signoff`` gave the
 table below again to the decimal.
 
-Three ways of bringing the estimates within the bars were measured on run
-r24's own databases by ``make net-rc-bounds``
-(``flow/report_net_estimates.tcl`` and ``scripts/net_rc_bounds.py``), each
-fitted on the very nets that it is judged on, which flatters it:
+Four ways of bringing the estimates within the bars were measured on run
+r24's and run r25's own databases by ``make net-rc-bounds``
+(``flow/report_net_estimates.tcl``, ``scripts/net_guide_density.py`` and
+``scripts/net_rc_bounds.py``), each fitted on the very nets that it is
+judged on, which flatters it:
 
 1. The table refitted to the final run itself, for the placement estimate
    as one value per um of Steiner length and as one value for horizontal
@@ -1902,8 +1903,15 @@ fitted on the very nets that it is judged on, which flatters it:
 3. The bound for any table of one value per layer: each net's exact routed
    length on each layer times the layer's value, fitted both ways. No
    estimate made before routing knows the lengths better.
+4. A coupling term that the global route can know: beside each layer's
+   value, a second value per layer for each um times the mean number of
+   other nets' guides in the gcells that the net's own guides cover on
+   that layer (``scripts/net_guide_density.py`` on ``5_1_grt.odb``), fitted
+   both ways to the guide lengths and, as its bound, to the routed
+   lengths. It was added after run r25 and measured on run r25's
+   databases, which are run r24's (rows marked r25 below).
 
-.. list-table:: Wire capacitance against extraction, run r24, 14,796 signal nets of more than 10 um (make net-rc-bounds)
+.. list-table:: Wire capacitance against extraction, run r24 (rows marked r25: run r25), 14,796 signal nets of more than 10 um, 14,706 of them with guides (make net-rc-bounds)
    :header-rows: 1
    :widths: 44 14 14 14
 
@@ -1947,10 +1955,31 @@ fitted on the very nets that it is judged on, which flatters it:
      - -3.5%
      - 7.7%
      - 20.8%
+   * - Global route, guide layer values and guides beside, least squares (r25)
+     - -1.3%
+     - 6.7%
+     - 20.9%
+   * - Global route, guide layer values and guides beside, lowest 90th percentile (r25)
+     - -2.3%
+     - 6.7%
+     - 20.4%
+   * - Routed length per layer and guides beside, least squares (bound, r25)
+     - -0.3%
+     - 5.2%
+     - 16.7%
+   * - Routed length per layer and guides beside, lowest 90th percentile (bound, r25)
+     - -1.4%
+     - 5.4%
+     - 16.4%
 
-Every row fails both bars, the bound included, so no table of one value
+Every row fails both bars, the bounds included, so no table of one value
 per layer, for any estimate that the flow can make before routing, meets
-them on this block. The cause is the coupling capacitance. The extraction
+them on this block, and neither does one that adds the neighbours that
+the global route knows. The guide term takes the global-route estimate
+from 8.4% and 26.0% to 6.7% and 20.9%, and the routed-length bound from
+6.9% and 21.7% to 5.2% and 16.7%: the global route's gcells tell how
+crowded a net's surroundings are, but not which tracks beside it the
+router fills. The cause is the coupling capacitance. The extraction
 splits each net's wire capacitance into a part to ground and a part to
 its neighbours; the coupling part is 56.6% of the total at the median
 (39.1% to 71.7% from the 10th to the 90th percentile) and depends on which
@@ -1968,9 +1997,9 @@ and 5.4% and 18.9% (global route), and the routed-length bound 3.9% and
 ``make net-rc``, and these figures do not change that result.
 
 The flow keeps the table fitted to run r14, with which the stages of runs
-r23 and r24 closed. The direction split and the refit would narrow the
-placement and global-route figures by 1 to 6 points, but none of them
-reaches either bar, and each would change every stage's repair against the
+r23, r24 and r25 closed. The direction split, the refit and the guide term
+would narrow the placement and global-route figures by 0.6 to 10.9 points, but
+none of them reaches either bar, and each would change every stage's repair against the
 closed runs. ``make net-rc`` stays the judge of the bars and fails on every
 run; the item is open in the pending list with this cause.
 

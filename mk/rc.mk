@@ -39,18 +39,22 @@ net-rc-test:
 
 # ---- how close any layer RC table can bring the estimates
 # The estimates' lengths by direction and by layer, fitted on this run's own
-# nets, and the bound that the routed lengths give (scripts/net_rc_bounds.py).
+# nets, and the bound that the routed lengths give, each also with the other
+# nets' guides beside each net (scripts/net_rc_bounds.py).
 # It reports and judges nothing; it fails only when it can't run.
 NET_EST_RUN = $(FLOW_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/report_net_estimates.tcl
 
 .PHONY: net-rc-bounds
 net-rc-bounds:
 	@test -s $(NET_RC_REPORTS)/net_cap.csv || { echo "FAIL net_rc_bounds: run make net-rc first"; exit 1; }
-	rm -f $(NET_RC_REPORTS)/net_est_place.csv $(NET_RC_REPORTS)/net_est_grt.csv
+	rm -f $(NET_RC_REPORTS)/net_est_place.csv $(NET_RC_REPORTS)/net_est_grt.csv $(NET_RC_REPORTS)/net_guide_density.csv
 	$(NET_EST_RUN) NET_EST_STAGE=final RUN_LOG_NAME_STEM=net_est_place
 	$(NET_EST_RUN) NET_EST_STAGE=grt RUN_LOG_NAME_STEM=net_est_grt
+	$(FLOW_RUN) RUN_LOG_NAME_STEM=net_guide_density \
+	  RUN_SCRIPT="$(CURDIR)/scripts/net_guide_density.py $(abspath $(RESULTS))/5_1_grt.odb $(CURDIR)/$(NET_RC_REPORTS)/net_length.csv $(CURDIR)/$(NET_RC_REPORTS)/net_guide_density.csv"
 	scripts/net_rc_bounds.py --cap $(NET_RC_REPORTS)/net_cap.csv --lengths $(NET_RC_REPORTS)/net_length.csv \
 	  --place $(NET_RC_REPORTS)/net_est_place.csv --grt $(NET_RC_REPORTS)/net_est_grt.csv \
+	  --density $(NET_RC_REPORTS)/net_guide_density.csv \
 	  --spef $(RESULTS)/6_final.spef --run "$(or $(NET_RC_RUN),$(notdir $(CURDIR)))" \
 	  > $(NET_RC_REPORTS)/net_rc_bounds.txt
 	cat $(NET_RC_REPORTS)/net_rc_bounds.txt

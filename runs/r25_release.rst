@@ -158,6 +158,16 @@ project's own: 21 passed, and net_rc failed, as in runs r23 and r24.
   value per guide layer), the bound of the routed lengths 6.9% and 21.7%,
   and the fitted ground part with the extracted coupling 3.5% and 11.0%
   (specification 12.9).
+* After the run, ``make net-rc-bounds`` gained a fourth way, a term for
+  the other nets' global-route guides beside each net
+  (``scripts/net_guide_density.py``). It ran on run r25's databases from a
+  clone of the commit that adds it, whose build folder linked run r25's
+  flow and platform folders, with ``make net-rc-bounds NET_RC_RUN=r25
+  THREADS=1`` (2 minutes 34 seconds; r25_release/net_rc_bounds_guides.txt,
+  where every earlier row reads as in the run): the global-route estimate
+  with the term 6.7% and 20.9% (least squares) and 6.7% and 20.4% (lowest
+  90th percentile), the routed lengths with it 5.2% and 16.7%, and 5.4%
+  and 16.4%, over the 14,706 nets with guides. None meets the bars.
 * slew-margin passed: extracted over estimated slew 1.696 at the 99th
   percentile over 2,031 pins above 200 ps, which asks 41.0% against the 46%
   used; no pin above 320 ps.

@@ -4,7 +4,7 @@
 # ==============================================================================
 # net_rc_bounds.py --cap NET_CAP.csv --lengths NET_LENGTH.csv
 #                  --place NET_EST_PLACE.csv --grt NET_EST_GRT.csv
-#                  --spef SPEF --run NAME
+#                  --density NET_GUIDE_DENSITY.csv --spef SPEF --run NAME
 # Over the nets that check_net_rc.py judges (signal nets of more than 10 um
 # routed), the relative error in wire capacitance against the extraction of:
 #   - the flow's estimates, as check_net_rc.py reads them;
@@ -14,6 +14,10 @@
 #   - the routed length of each net on each layer, which no estimate made
 #     before routing can know better: the bound for any table of one value
 #     per layer, and for any estimate built on one;
+#   - both of the last with a second value per layer for each um times the
+#     other nets' guides beside the net on that layer
+#     (net_guide_density.py), a coupling term that the global route can
+#     know;
 #   - the ground and the coupling part of the extraction, each against its
 #     own fit to the routed lengths, which shows where the spread lies;
 #   - net capacitance with the pins' capacitance added, for reference.
@@ -41,6 +45,7 @@ parser.add_argument("--cap", required=True)
 parser.add_argument("--lengths", required=True)
 parser.add_argument("--place", required=True)
 parser.add_argument("--grt", required=True)
+parser.add_argument("--density", required=True)
 parser.add_argument("--spef", required=True)
 parser.add_argument("--run", required=True)
 arguments = parser.parse_args()
@@ -102,6 +107,14 @@ grt_names = [name for name, known in zip(names, has_grt) if known]
 grt_lengths = numpy.full((len(names), len(grt_layers)), numpy.nan)
 grt_lengths[has_grt] = numbers(grt_rows, grt_names, [f"{name}_um" for name in grt_layers], arguments.grt)
 
+density_fields, density_rows = read_table(arguments.density)
+density_layers = [field[:-8] for field in density_fields if field.endswith("_density")]
+if density_layers != grt_layers or metals != grt_layers:
+    stop(f"{arguments.density}, {arguments.grt} and {arguments.lengths} name different layers")
+density = numpy.full((len(names), len(grt_layers)), numpy.nan)
+density[has_grt] = numbers(density_rows, grt_names, [f"{name}_density" for name in grt_layers],
+                           arguments.density)
+
 try:
     spef = read_spef(arguments.spef, {bare(name) for name in names})
 except (OSError, ValueError) as error:
@@ -162,7 +175,7 @@ def row(title, estimate, target, note=""):
 
 
 def values_note(columns, values):
-    return "\n" + " " * 6 + ", ".join(f"{name} {value:.4f}" for name, value in zip(columns, values) if value > 0)
+    return "\n" + " " * 6 + ", ".join(f"{name} {value:.4f}" for name, value in zip(columns, values) if value != 0)
 
 
 def fits(title, matrix, target, columns, keep=slice(None)):
@@ -187,8 +200,13 @@ fits("horizontal and vertical values", directions, extracted, ["horizontal", "ve
 lines.append("global-route estimate")
 row("flow table (as make net-rc)", flow_grt[has_grt], extracted[has_grt])
 fits("one value per layer of the guides", grt_lengths, extracted, grt_layers, has_grt)
+beside = [f"{name}*" for name in grt_layers]
+fits("each layer with the guides beside", numpy.c_[grt_lengths, grt_lengths * density],
+     extracted, grt_layers + beside, has_grt)
 lines.append("routed length on each layer (bound for any table of one value per layer)")
 fits("one value per layer", routed, extracted, metals)
+fits("each layer with the guides beside", numpy.c_[routed, routed * density],
+     extracted, metals + beside, has_grt)
 lines.append("parts of the extraction, each against a fit to the routed lengths")
 values, _ = fitted(routed, ground)
 row("ground part", routed @ values, ground)
@@ -203,6 +221,7 @@ row("global-route estimate, flow table", flow_grt[has_grt] + pins[has_grt], extr
 values, _ = fitted(routed, extracted)
 row("routed length, one value per layer", routed @ values + pins, extracted + pins)
 print("\n".join(lines))
+print("a value marked * is per um and per other net's guide beside it, on that layer")
 share = coupling / extracted
 print(f"coupling share of extracted wire capacitance: {numpy.median(share):.1%} at the median, "
       f"{numpy.percentile(share, 10):.1%} to {numpy.percentile(share, 90):.1%} from the 10th to the 90th percentile")

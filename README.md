@@ -32,11 +32,13 @@ net_rc check, the wire-capacitance estimate before routing against the
 extraction, stays over its bars (placement 10.6% at the median and 30.8%
 at the 90th percentile, global route 9.6% and 31.3%, against 5% and 15%).
 It is the flow's estimate, not the design: every sign-off figure rests on
-the extraction of the routed layout. Three ways of closing it were
+the extraction of the routed layout. Four ways of closing it were
 measured on the run's own nets, and none meets the bars, since the
 coupling capacitance to each net's routed neighbours (56.6% of the wire
-capacitance at the median) is not known before routing (specification
-12.9, `make net-rc-bounds`). It stays in [signoff/pending](signoff/pending)
+capacitance at the median) is not known before routing: the best
+global-route estimate, with a term for the other nets' guides beside each
+net, reads 6.7% and 20.9%, and even each net's exact routed lengths with
+that term 5.2% and 16.7% (specification 12.9, `make net-rc-bounds`). It stays in [signoff/pending](signoff/pending)
 with its cause. Every other own check of the run passed, the stage-margin
 check among them.
 
@@ -277,7 +279,7 @@ Other targets:
 | `make signoff` | the layout to GDS, then side by side: the views, the project's own checks on the final layout with the stage reports and the routed picture, and every group of `signoff run signoff/bpm_tile.toml` |
 | `make eco` | timing ECO on the routed database (`flow/eco.tcl`): hold-cell trim, design, setup and hold repair on extracted wires, a route of the changed nets alone, and the router's rule check in windows round each route with up to three further rounds; `make signoff` runs it between the route and the final stage |
 | `make final-reports`, `make final-picture` | slack of each stage at both corners and the final layout's picture |
-| `make net-rc`, `make net-rc-test` | placement and global-route estimates of net capacitance against the extraction, judged against their bars, and the bad case; `make layer-rc-table LAYER_RC_RUN=NAME` fits `flow/layer_rc_table.tcl` from the same tables; `make net-rc-bounds` fits tables by direction and by layer on the run's own nets and gives the bound that the routed lengths set (specification 12.9), and judges nothing |
+| `make net-rc`, `make net-rc-test` | placement and global-route estimates of net capacitance against the extraction, judged against their bars, and the bad case; `make layer-rc-table LAYER_RC_RUN=NAME` fits `flow/layer_rc_table.tcl` from the same tables; `make net-rc-bounds` fits tables by direction and by layer on the run's own nets, with and without a term for the other nets' global-route guides beside each net, and gives the bound that the routed lengths set (specification 12.9), and judges nothing |
 | `make check-platform` | the run-time platform against the installed kit: only the M7 top signal layer and the added don't-use cells may differ; `check-platform-test` shows it failing on `tests/cases/platform_bad.sh` |
 | `make scan-shift`, `make xcheck`, `make vt-share` | the project's own checks: scan shift through every chain on the placed netlist, four-state reset simulation, SLVT share; each has a `-test` target that shows it fails on its bad case in `tests/cases/` |
 
