@@ -11,7 +11,7 @@ views. Each tile is a stop of its own cluster ring. Its west edge faces the
 stop that sends it clockwise traffic and receives its counterclockwise
 traffic, and its east edge faces the other neighbour. The south edge faces
 the fronthaul packet engine and the north edge the cluster flow control.
-The tile is signed off in orientation R0, and its pins are mapped in
+The tile is laid out and checked in orientation R0, and its pins are mapped in
 section 7.
 
 The ring hops on either side of the tile are long, and the port budgets of
@@ -384,9 +384,11 @@ for this reason.
 11. Known weaknesses
 ====================
 
-The tile is signed off and released as 1.0 (run r25,
-``runs/r25_release.rst``: ``SIGNOFF PASS`` from ``make signoff`` and from
-the release bars). The points below stand in that sign-off.
+Release 1.0 comes from run r25 (``runs/r25_release.rst``), on which the
+sign-off command passed for the sign-off and for the release bars. One of
+the project's own checks fails on it (the wire capacitance estimate below),
+so by the project's definition the tile is not signed off. The points
+below stand in that release.
 
 .. list-table:: Open points
    :header-rows: 1

@@ -10,7 +10,10 @@ started at 12:52 UTC on 2026-12-22 and its sign-off ended at 14:32 with
 ``SIGNOFF PASS bpm_tile: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults``; the release run started at 14:32 and ended at
 14:43 with the same line, its report marking the release bars as applied.
-Commit 9fb5ceb is release 1.0.
+Commit 9fb5ceb is release 1.0. One of the project's own checks, net_rc,
+failed in the run as in runs r23 and r24, so the tile is not signed off by
+the project's definition, which asks for SIGNOFF PASS and every own check;
+the release went on with that item open in the pending list.
 
 Commit 9fb5ceb differs from run r24's commits only in ``make
 net-rc-bounds``, which ``make signoff`` now runs among its own checks and

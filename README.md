@@ -14,7 +14,7 @@ models, constraints, flow library and sign-off configuration.
 
 ## Status
 
-**Release 1.0 is commit 9fb5ceb**, signed off by run r25 (record:
+**Release 1.0 is commit 9fb5ceb**, made by run r25 (record:
 [runs/r25_release.rst](runs/r25_release.rst)). Run r25 is `make signoff
 THREADS=14` from a clean clone of commit 9fb5ceb beside the project's
 checkout, with an empty build folder, and then, in the same clone,
@@ -27,32 +27,37 @@ windows, LVS, the function checks, the goals and the comparison with the
 recorded figures of run r24, and `make views` built every hand-off view
 from the released database and passed its checks.
 
-One item is open, and the release is made with it open: the project's own
-net_rc check, the wire-capacitance estimate before routing against the
-extraction, stays over its bars (placement 10.6% at the median and 30.8%
-at the 90th percentile, global route 9.6% and 31.3%, against 5% and 15%).
-It is the flow's estimate, not the design: every sign-off figure rests on
-the extraction of the routed layout. Four ways of closing it were
+**bpm_tile is not signed off.** The project's definition of sign-off asks
+for SIGNOFF PASS and for every one of its own checks to pass, and one of
+them fails: net_rc, the first flow result, the wire-capacitance estimate
+before routing against the extraction, stays over its bars (placement
+10.6% at the median and 30.8% at the 90th percentile, global route 9.6%
+and 31.3%, against 5% and 15%). Four different ways of closing it were
 measured on the run's own nets, and none meets the bars, since the
 coupling capacitance to each net's routed neighbours (56.6% of the wire
-capacitance at the median) is not known before routing: the best
+capacitance at the median) is not known before routing. The best
 global-route estimate, with a term for the other nets' guides beside each
 net, reads 6.7% and 20.9%, and even each net's exact routed lengths with
-that term 5.2% and 16.7% (specification 12.9, `make net-rc-bounds`). It stays in [signoff/pending](signoff/pending)
-with its cause. Every other own check of the run passed, the stage-margin
-check among them.
+that term give 5.2% and 16.7% (specification 12.9, `make
+net-rc-bounds`). The item stays in [signoff/pending](signoff/pending)
+with this figure and cause, and the release went on from run r25's
+routed database with it open. It concerns the flow's estimates only: every
+sign-off figure rests on the extraction of the routed layout. Every other
+own check of the run passed, the stage-margin check (the second flow
+result) among them.
 
 The figures in the table come from run r25 unless a row names another
 source. Run r25 reproduced run r24 (commits 411a5d5 to c641c78) stage by
 stage, to the same routed database and the same sign-off figures. Runs are
 recorded in [runs/runs.rst](runs/runs.rst).
 
-Run r24 signed off first (record: [runs/r24_signoff.rst](runs/r24_signoff.rst)):
-`make signoff THREADS=14 SIGNOFF_ARGS=--record` from a clean clone of
-commit 411a5d5, fast-forwarded before its ECO to commit c641c78, ended
-`SIGNOFF PASS bpm_tile: 28 passed` and wrote the figures that run r25's
-record check compared. Run r23, the run before it, ended SIGNOFF FAIL: routing was open with 27
-lines of corner spacing and end-of-line rules between the ECO's new routes
+Run r24 was the first run to end SIGNOFF PASS (record:
+[runs/r24_signoff.rst](runs/r24_signoff.rst)). It was `make signoff
+THREADS=14 SIGNOFF_ARGS=--record` from a clean clone of commit 411a5d5,
+fast-forwarded before its ECO to commit c641c78, ended `SIGNOFF PASS
+bpm_tile: 28 passed` and wrote the figures that run r25's record check
+compared. Run r23, the run before it, ended SIGNOFF FAIL. Routing was
+open with 27 lines of corner spacing and end-of-line rules between the ECO's new routes
 and the wires that it held, which the router's own report did not name,
 and drc failed only on a stale pending row, since removed. The ECO holds every
 untouched net as special wiring while it routes, and the router keeps
@@ -139,7 +144,8 @@ the SLVT share, the size, the stage margins, the slew-margin check, the
 lock comparison, the record comparison, the hand-off views, the sign-off
 and the release bars, from one `make signoff` of a clean clone through the
 ECO without a rerun. Open: the net capacitance bars (net_rc), a measure of
-the flow's estimates before routing, with which release 1.0 was made.
+the flow's estimates before routing, with which release 1.0 was made, so
+the tile is not signed off by the project's definition.
 
 ## Known weaknesses
 
@@ -259,8 +265,8 @@ targets), the floorplan check against a bad floorplan, and early sign-off on
 the placed database, the platform check, and the four-state reset and SLVT
 share checks, each own check with its bad case, and the ECO's reading of
 the router's rule check on known and broken reports (`make eco-check-test`).
-A clean clone of commit da6b6bb passed `.ci/run` (11 passed, 0 failed) in
-24 minutes on 15 cores, with a fresh HOME and an empty build folder.
+A clean clone of commit bdb828e passed `.ci/run` (11 passed, 0 failed) in
+11 minutes on 15 cores, with a fresh HOME and an empty build folder.
 The four-state check rewrites two RTL
 constructs that Icarus 13 cannot read (a named assignment pattern and one
 indexed loop) in run-time copies, without changing what they do.
