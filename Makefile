@@ -74,10 +74,11 @@ gds_settings     = $(FINAL_SETTINGS)
 # $(call record,FILES,SETTINGS): write the target only when the hashes or
 # the settings change. The scratch file is named by the shell's process, so
 # that makes running side by side (scripts/signoff.sh) do not write into
-# each other's copy.
+# each other's copy. Paths inside the checkout are recorded relative to it,
+# so that a clone in another folder finds a copied build up to date.
 define record
 	@mkdir -p $(@D)
-	@{ echo '$(ORFS_ARGS)'; $(if $(2),printf '%s\n' $(2);) sha256sum $(1); } > $@.$$$$.new; \
+	@{ echo '$(subst $(CURDIR)/,,$(ORFS_ARGS))'; $(if $(2),printf '%s\n' $(subst $(CURDIR)/,,$(2));) sha256sum $(1); } > $@.$$$$.new; \
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "changed: $@"; fi
 endef
 

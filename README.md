@@ -227,9 +227,6 @@ the tile is not signed off by the project's definition.
   M3 0.5, above 0.15) cut the first iteration's violations from 46,710
   (run r08) to 36,306, 62% of them still on M2, and cost 14.5 ps of setup
   at global route.
-- The stage records hold absolute paths of the hook scripts, so a clone
-  in another folder with a copy of the build reruns every stage from the
-  clock tree on; a copied build serves only in the same folder.
 - The floorplan stage of run r14 removed 360 instances of the synthesized
   netlist as dead logic, 160 of them flops. Payload bits 31:16 of the four
   entries of each direction's other eject queue (128 flops) were never
@@ -290,7 +287,12 @@ Other targets:
 | `make scan-shift`, `make xcheck`, `make vt-share` | the project's own checks: scan shift through every chain on the placed netlist, four-state reset simulation, SLVT share; each has a `-test` target that shows it fails on its bad case in `tests/cases/` |
 
 Each stage is rerun only when the content of its inputs changes. `build/`
-may be a link to a cache folder.
+may be a link to a cache folder. The stage records name files of the
+checkout relative to it, so a build copied with its dates into a clone in
+another folder is found up to date. This was tried with run r25's flow
+folder copied into two clones in different folders, in which `make gds`
+ran nothing; with the records of commit 31969f5, which held the hook
+scripts' absolute paths, the second clone began again at the clock stage.
 
 ## Layout
 
