@@ -290,9 +290,11 @@ Each stage is rerun only when the content of its inputs changes. `build/`
 may be a link to a cache folder. The stage records name files of the
 checkout relative to it, so a build copied with its dates into a clone in
 another folder is found up to date. This was tried with run r25's flow
-folder copied into two clones in different folders, in which `make gds`
-ran nothing; with the records of commit 31969f5, which held the hook
-scripts' absolute paths, the second clone began again at the clock stage.
+and platform folders, copied into one clone, with the records written
+there and every stage marked done, and that build copied with its dates
+into a clone in another folder, where `make gds` ran nothing. With the
+Makefile of commit 31969f5, whose records held the hook scripts' absolute
+paths, the same copy began again at the clock stage.
 
 ## Layout
 
