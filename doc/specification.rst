@@ -1909,7 +1909,8 @@ judged on, which flatters it:
    that layer (``scripts/net_guide_density.py`` on ``5_1_grt.odb``), fitted
    both ways to the guide lengths and, as its bound, to the routed
    lengths. It was added after run r25 and measured on run r25's
-   databases, which are run r24's (rows marked r25 below).
+   databases, which are run r24's (rows marked r25 below), and run r26
+   printed the same rows inside its ``make signoff``.
 
 .. list-table:: Wire capacitance against extraction, run r24 (rows marked r25: run r25), 14,796 signal nets of more than 10 um, 14,706 of them with guides (make net-rc-bounds)
    :header-rows: 1

@@ -347,6 +347,17 @@ stage that measures them.
      - 12,788
      - 0 (router), 0 (ECO's routes and rule check after two further rounds); routing passed; deck clean in 75 of 374 windows (each run); LVS passed
 
+   * - r26
+     - 64670c1
+     - ``make signoff`` from a clean clone beside the checkout; release 1.0 with the guide term in ``make net-rc-bounds`` and path-free stage records
+     - SIGNOFF PASS (29 passed); own checks 21 of 22 steps passed, net_rc failed; the same final database as r25
+     - +21.7
+     - 0
+     - +3.2
+     - 0
+     - 12,788
+     - 0 (router), 0 (ECO); routing passed; deck clean in 75 of 374 windows; LVS passed
+
 2. Records
 ==========
 
@@ -393,3 +404,6 @@ stage that measures them.
   with the sign-off and release lines, the ECO's lines, stage slack, net
   capacitance, net-rc-bounds, the margins table and the layout picture in
   r25_release/.
+* r26: r26_head.rst (``make signoff`` of the commit after the release,
+  which rebuilt run r25's databases), with the sign-off lines and
+  net-rc-bounds in r26_head/.

@@ -48,8 +48,12 @@ result) among them.
 
 The figures in the table come from run r25 unless a row names another
 source. Run r25 reproduced run r24 (commits 411a5d5 to c641c78) stage by
-stage, to the same routed database and the same sign-off figures. Runs are
-recorded in [runs/runs.rst](runs/runs.rst).
+stage, to the same routed database and the same sign-off figures. Run
+r26, `make signoff` from a clean clone of commit 64670c1 after the
+release, rebuilt run r25's final database to the same SHA-1 and ended
+with the same sign-off lines and own checks
+([runs/r26_head.rst](runs/r26_head.rst)). Runs are recorded in
+[runs/runs.rst](runs/runs.rst).
 
 Run r24 was the first run to end SIGNOFF PASS (record:
 [runs/r24_signoff.rst](runs/r24_signoff.rst)). It was `make signoff
@@ -204,7 +208,7 @@ the tile is not signed off by the project's definition.
   and the router keeps neither corner spacing nor the end-of-line rules
   against special wiring and does not report them (27 routing lines in run
   r23). The ECO now finds them with the router's own rule check in windows
-  round its routes and routes their nets again (run r24: 31, then 4, then
+  round its routes and routes their nets again (runs r24 and r25: 31, then 4, then
   none). The check covers only the windows of 20 um round the ECO's wires,
   widened by 1 um, and acts only on markers that name one of the ECO's
   nets; a rule whose reach exceeds 1 um, or a violation between two held
@@ -216,7 +220,7 @@ the tile is not signed off by the project's definition.
   grew to 12.9 GB (trial r22h, stopped). New and resized cells borrow the
   access points of placed twins, since the router's own pin access crashed
   as it wrote them back (run r22c).
-- The router's first iteration leaves 23,014 markers in runs r23 and r24, with
+- The router's first iteration leaves 23,014 markers in runs r23 to r25, with
   AO32x1 and AO32x2 barred (24,007 in run r22, 31,981 in run r18). The
   scan flops carry the most (6,447, 42.0 a hundred cells); per cell the
   most sit on OA33x2 (167.3 a hundred cells, 49 cells), ICGx1 (56.2) and
