@@ -2047,9 +2047,10 @@ at one. The setup margin covers that 9.1 ps. Hold is repaired to 5 ps, and
 run r21 moved from the flow's +0.5 ps at FF to a sign-off hold that met.
 In run r25 the hold repair ended at +5.0 ps with 214 buffers, on estimated
 wires for the nets that it made. The ECO's route of those nets and the
-extraction after it then read +3.0 ps, and sign-off +3.2 ps. The 2 ps lost
-after the repair is the routed wire of the new nets against its
-estimate.
+extraction after it then read +3.0 ps, and sign-off +3.2 ps. The 2 ps
+are lost between the repair's estimate of the new nets and their routed
+wires, together with the wires beside them; the endpoints were not
+compared one by one.
 
 12.11 Routed ECO
 ----------------
