@@ -277,6 +277,7 @@ include mk/views.mk
 include mk/margins.mk
 include mk/platform.mk
 include mk/rc.mk
+include mk/flat.mk
 
 # The test command of the repository: function sign-off, the flow through
 # placement with its checks, and early sign-off on the placed database.

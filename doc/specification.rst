@@ -867,6 +867,16 @@ Clock gating uses ICGx1 cells inside the ``bpm_clock_gate`` wrapper, with at
 least one gate per pool cache row and one per group of input buffer entries.
 The test enable of every gate is ``scan_en``.
 
+Each clock port drives a single root buffer placed beside its pin, and the
+whole tree of that clock lies below it. The tree builder makes two trees of
+each clock, one for the gated branches and one for the plain registers and
+the SRAMs, whose roots lie up to 120 um apart. Fed straight from the port,
+the skew between the two trees would follow the slew of the parent's clock
+driver. Timed flat with a 10 ps slew at the pin instead of the 66 ps that
+the SDC's driving cell gives, the views of run r25 read 4.4 ps less hold at
+FF on the pool SRAM write data (-0.01 ps, section 12.12). Behind the root
+buffer the parent's slew changes only a path that launch and capture share.
+
 7. Resets
 =========
 
@@ -2471,7 +2481,8 @@ from the register tree. The cell is listed below.
    * - Cell
      - Use
    * - ``BUFx12_ASAP7_75t_L``
-     - Every level of both trees, and the buffer beside each SRAM clock pin
+     - Every level of both trees, the root buffer beside each clock pin,
+       and the buffer beside each SRAM clock pin
 
 14.3 Hold repair cells
 ----------------------

@@ -135,6 +135,34 @@ dict for {net iterms} $leaf_sinks {
 }
 puts "clock.tcl: $far_index leaf nets split"
 
+# ---- root buffers at the clock pins
+# The tree builder leaves two roots on each clock port's net, one for the
+# gated branches and one for the plain registers, up to 120 um apart. The
+# skew between the two trees then follows the slew of the parent's clock
+# driver. Timed flat in a parent with a fast driver at the pin (10 ps instead
+# of the 66 ps of the SDC's driving cell), hold at FF to the pool SRAM write
+# data fell by 4.4 ps (run r25's views). One buffer beside each clock pin
+# drives both roots, so the parent's slew reaches only a common path.
+set root_cell [lindex $::env(CTS_BUF_LIST) end]
+foreach port {core_clk ingress_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set pin_box [[$block findBTerm $port] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set core [$block getCoreArea]
+  set root_x [expr {min(max($pin_x, [$core xMin] / double($dbu) + 2), [$core xMax] / double($dbu) - 2)}]
+  set root_y [expr {min(max($pin_y, [$core yMin] / double($dbu) + 2), [$core yMax] / double($dbu) - 2)}]
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell $root_cell -load_pins [get_pins $loads] -location [list $root_x $root_y] \
+    -buffer_name clock_root_$port -net_name ${port}_root
+  puts [format "clock.tcl: clock_root_%s at (%.1f, %.1f) drives %s" $port $root_x $root_y $loads]
+}
+detailed_placement
+
 # ---- constraints
 # Port budgets count from the mean clock arrival at the registers, which is
 # known only now. The flow clears SDC_FILE by this stage, so the constraints

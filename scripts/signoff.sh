@@ -25,6 +25,8 @@ fi
 views_lane() {
   step views      make views THREADS=1
   step views_bad  make views-test
+  step flat_timing     make flat-timing
+  step flat_timing_bad make flat-timing-test
 }
 reports_lane() {
   step reports        make final-reports THREADS=1

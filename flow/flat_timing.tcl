@@ -1,0 +1,111 @@
+# ==============================================================================
+# flat_timing.tcl : one corner of bpm_tile timed flat in OpenSTA
+# ==============================================================================
+
+# ---- libraries
+set libraries [string trim [read [open $::env(FLAT_LIBS)]]]
+if {[llength $libraries] == 0} {
+  error "flat_timing: no Liberty files in $::env(FLAT_LIBS)"
+}
+foreach library $libraries {
+  read_liberty $library
+}
+
+# ---- design
+read_verilog $::env(FLAT_NETLIST)
+if {$::env(FLAT_PARENT) ne ""} {
+  read_verilog $::env(FLAT_PARENT)
+}
+link_design $::env(FLAT_TOP)
+
+# ---- parasitics
+# Every tile instance reads the tile's SPEF under its own path.
+set tiles $::env(FLAT_TILES)
+if {[llength $tiles] == 0} {
+  read_spef $::env(FLAT_SPEF)
+} else {
+  foreach tile $tiles {
+    read_spef -path $tile $::env(FLAT_SPEF)
+  }
+}
+
+# ---- constraints
+foreach sdc $::env(FLAT_SDC) {
+  read_sdc $sdc
+}
+
+# ---- classes
+# A path is named by where it starts and ends: a tile instance, or "port"
+# for a top port. Without tile instances every cell pin counts as "tile".
+proc flat_place {pin} {
+  global tiles
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    return port
+  }
+  if {[llength $tiles] == 0} {
+    return tile
+  }
+  set head [lindex [split $name /] 0]
+  if {[lsearch -exact $tiles $head] < 0} {
+    error "flat_timing: $name lies in no tile"
+  }
+  return $head
+}
+
+set bound $::env(FLAT_SLACK_BOUND)
+set out [open $::env(FLAT_OUT) w]
+puts $out "corner $::env(FLAT_CORNER)"
+puts $out "top $::env(FLAT_TOP)"
+puts $out "bound $bound"
+
+# ---- worst path of each class
+# Every endpoint with a slack below the bound gives its worst path. A class
+# with no endpoint below the bound is written as "above".
+foreach {check delay} {setup max hold min} {
+  set worst [dict create]
+  set count [dict create]
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+              -slack_max $bound -unique_paths_to_endpoint]
+  foreach path_end $ends {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    set class "[flat_place $start]>[flat_place $end]"
+    set slack [get_property $path_end slack]
+    dict incr count $class
+    if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+      dict set worst $class [list $slack [get_full_name $start] [get_full_name $end]]
+    }
+  }
+  foreach class [lsort [dict keys $worst]] {
+    lassign [dict get $worst $class] slack start end
+    puts $out [format "class %s %s %.2f %d %s %s" $class $check $slack [dict get $count $class] $start $end]
+  }
+  puts $out "endpoints $check [llength $ends]"
+}
+
+# ---- ring links into each tile
+# The ring inputs of every tile are driven by the other tile, so each group
+# of input pins gives the worst path of its link.
+set groups {
+  cw_in          {cw_in_valid cw_in_flit[*]}
+  cw_out_credit  {cw_out_credit[*]}
+  ccw_in         {ccw_in_valid ccw_in_flit[*]}
+  ccw_out_credit {ccw_out_credit[*]}
+}
+foreach tile $tiles {
+  foreach {group names} $groups {
+    set pins [get_pins [lmap name $names {string cat $tile / $name}]]
+    foreach {check delay} {setup max hold min} {
+      set path_end [lindex [find_timing_paths -path_delay $delay -through $pins -group_path_count 1] 0]
+      if {$path_end eq ""} {
+        error "flat_timing: no $check path into $tile through $group"
+      }
+      puts $out [format "link %s %s %s %.2f %s %s" $tile $group $check [get_property $path_end slack] \
+                   [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+  }
+}
+
+puts $out "end"
+close $out
