@@ -872,10 +872,10 @@ whole tree of that clock lies below it. The tree builder makes two trees of
 each clock, one for the gated branches and one for the plain registers and
 the SRAMs, whose roots lie up to 120 um apart. Fed straight from the port,
 the skew between the two trees would follow the slew of the parent's clock
-driver. Timed flat with a 10 ps slew at the pin instead of the 66 ps that
-the SDC's driving cell gives, the views of run r25 read 4.4 ps less hold at
-FF on the pool SRAM write data (-0.01 ps, section 12.12). Behind the root
-buffer the parent's slew changes only a path that launch and capture share.
+driver and the wire of the port net. Timed flat in a parent (section
+12.12), the views of run r25 read hold at FF of -1.9 ps on the pool SRAM
+write data, against +3.0 ps for the tile alone. Behind the root buffer the
+parent's driver changes only a path that launch and capture share.
 
 7. Resets
 =========
@@ -2179,6 +2179,68 @@ the three checks and 11 in the two rounds, and read setup +23.4 ps and
 hold +3.0 ps after it. Sign-off passed, routing, the deck and LVS with it.
 Run r25, the release run, repeated run r24's ECO net for net, marker for
 marker and round for round, in 19 minutes on a faster machine.
+
+12.12 Flat timing in a parent
+-----------------------------
+
+The tile is also timed flat inside a parent, as a chip would time it. The
+parent (``tests/flat/bpm_pair.v``) holds two instances of the netlist view
+that close one ring, so that every ring output of each stop drives the
+other stop's input. Each instance reads the tile's SPEF under its own path.
+OpenSTA puts no SPEF on a net that crosses a tile's edge, so each such net
+gets the wire capacitance of the port nets that it joins, lumped, as
+``scripts/spef_port_caps.py`` reads them from the SPEF. The ring wires
+between the stops are ideal. Each clock reaches both tiles at the same time
+through the driving cell of the tile's SDC, and the clocks, uncertainties,
+derates and exceptions are those of func mode. Every other tile port is a
+parent port with no delay, so only paths inside the tiles and across the
+ring links are timed. The same views alone, under the hand-off SDC, give
+the figures to compare. One OpenSTA session runs each corner and design.
+
+``make flat-timing`` fails on any path with an endpoint below 100 ps of
+slack whose slack is negative, on any ring link into either stop with a
+negative setup or hold slack, and on any path between a tile and a parent
+port. ``make flat-timing-test`` clocks the second stop 300 ps late and must
+fail on its ring links. Both run inside ``make signoff``.
+
+Run r25's views, the release 1.0 database, give the figures below (ps).
+
+.. list-table:: Flat timing of run r25's views
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Paths
+     - Flat
+     - Alone
+     - Worst endpoint
+   * - Inside a tile, setup at SS
+     - +26.4
+     - +26.4
+     - pool SRAM 1 write data
+   * - Inside a tile, hold at SS
+     - +20.3
+     - +22.0
+     - flow table lookup data (scan input)
+   * - Inside a tile, hold at FF
+     - -1.9
+     - +3.0
+     - pool SRAM 2 write data
+   * - Ring links, setup at SS
+     - +718.6
+     -
+     - ``ccw_in_flit``
+   * - Ring links, hold at FF
+     - +38.5
+     -
+     - ``cw_in_flit``
+
+The hold miss at FF lies between the two trees of ``core_clk``, whose
+roots the port net fed directly (section 6). Alone, the driving cell of the
+SDC sees the port net as extracted, 12.2 fF of wire whose resistance
+reaches the two roots at different times. In the parent the same wire is
+lumped, and the skew between the trees moves by 4.9 ps. A parent whose
+clock buffer and wire differ from the SDC's would move it as well, which
+is why each clock port now drives one root buffer beside its pin.
 
 13. Protocol models
 ===================

@@ -34,6 +34,32 @@ foreach sdc $::env(FLAT_SDC) {
   read_sdc $sdc
 }
 
+# ---- port nets
+# OpenSTA puts no SPEF on a net that crosses a tile's edge, so each such net
+# gets the wire capacitance of the port nets that it joins, lumped.
+if {[llength $tiles] > 0} {
+  set wire [dict create]
+  set port_caps [open $::env(FLAT_PORT_CAPS)]
+  foreach line [split [string trim [read $port_caps]] \n] {
+    lassign $line port cap
+    foreach tile $tiles {
+      set net [get_nets -of_objects [get_pins $tile/$port]]
+      if {[llength $net] != 1} {
+        error "flat_timing: $tile/$port joins [llength $net] nets of the parent"
+      }
+      if {![dict exists $wire $net]} {
+        dict set wire $net 0.0
+      }
+      dict set wire $net [expr {[dict get $wire $net] + $cap}]
+    }
+  }
+  close $port_caps
+  dict for {net cap} $wire {
+    set_load $cap $net
+  }
+  puts "flat_timing: wire capacitance on [dict size $wire] nets across the tile edges"
+}
+
 # ---- classes
 # A path is named by where it starts and ends: a tile instance, or "port"
 # for a top port. Without tile instances every cell pin counts as "tile".

@@ -11,9 +11,11 @@ FLAT_BAD_SDC     = tests/cases/flat_skew_bad.sdc
 FLAT_CHECK       = scripts/check_flat_timing.py
 
 # Two instances of the tile's netlist view, each with the tile's SPEF under
-# its own path, close one ring (tests/flat/bpm_pair.v). The same views alone,
-# with their own SDC, give the figures to compare. One OpenSTA session a
-# corner and a design, each holding only its corner's Liberty.
+# its own path, close one ring (tests/flat/bpm_pair.v). The nets across the
+# tile edges carry the port nets' wire capacitance, which OpenSTA does not
+# take from the SPEF there. The same views alone, with their own SDC, give
+# the figures to compare. One OpenSTA session a corner and a design, each
+# holding only its corner's Liberty.
 
 # ---- Liberty of one corner
 .PRECIOUS: $(FLAT)/libraries_%.txt
@@ -23,17 +25,23 @@ $(FLAT)/libraries_%.txt: $(STAMPS)/platform.done
 	@test -s $@.new || { echo "FAIL flat: no Liberty files for corner $*"; exit 1; }
 	mv $@.new $@
 
+# ---- wire of each port net
+$(FLAT)/port_caps.txt: $(VIEWS)/bpm_tile.spef scripts/spef_port_caps.py
+	@mkdir -p $(@D)
+	scripts/spef_port_caps.py $< $@.new
+	mv $@.new $@
+
 # $(call flat_run,TOP,TILES,SDC,CORNER): one OpenSTA session, its result in $@
 define flat_run
 	@mkdir -p $(@D)
 	FLAT_LIBS=$(FLAT)/libraries_$(4).txt FLAT_NETLIST=$(VIEWS)/bpm_tile.v FLAT_SPEF=$(VIEWS)/bpm_tile.spef \
 	  FLAT_PARENT=$(if $(2),$(FLAT_PAIR)) FLAT_TOP=$(1) FLAT_TILES='$(2)' FLAT_SDC='$(3)' \
-	  FLAT_SLACK_BOUND=$(FLAT_SLACK_BOUND) FLAT_CORNER=$(4) FLAT_OUT=$@.new \
+	  FLAT_SLACK_BOUND=$(FLAT_SLACK_BOUND) FLAT_CORNER=$(4) FLAT_PORT_CAPS=$(FLAT)/port_caps.txt FLAT_OUT=$@.new \
 	  sta -no_splash -exit flow/flat_timing.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	mv $@.new $@
 endef
 
-flat_inputs = $(VIEWS)/bpm_tile.v $(VIEWS)/bpm_tile.spef flow/flat_timing.tcl
+flat_inputs = $(VIEWS)/bpm_tile.v $(VIEWS)/bpm_tile.spef $(FLAT)/port_caps.txt flow/flat_timing.tcl
 
 $(FLAT)/pair_%.txt: $(FLAT)/libraries_%.txt $(flat_inputs) $(FLAT_PAIR) $(FLAT_PAIR_SDC)
 	$(call flat_run,bpm_pair,u_a u_b,$(FLAT_PAIR_SDC),$*)
