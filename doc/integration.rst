@@ -49,6 +49,11 @@ two-flop synchronizer, and these paths are held inside the tile to 1,160 ps,
 just below one core period. The chip needs no constraint between the two
 clocks.
 
+Each clock pin drives a single buffer placed beside it, and the whole tree
+of that clock inside the tile lies below that buffer. The chip's clock
+driver therefore sees one buffer input and a few micrometres of wire, and
+the skew inside the tile does not depend on the slew that it delivers.
+
 3. Resets
 =========
 

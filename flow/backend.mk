@@ -58,7 +58,12 @@ ECO_SETUP_MARGIN = 10
 ECO_HOLD_MARGIN  = 5
 ECO_SLEW_MARGIN  = 10
 
-ECO_SETTINGS = CORNERS DETAILED_ROUTE_END_ITERATION ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN
+# Register clock pins above 54 ps at SS get a clock buffer of their own. The
+# clock slew limit of 60 ps is judged at TT, and the SS figure read 7 to 12%
+# above it on runs r25 and r27, so 60 / 1.12 = 54 ps.
+ECO_CLOCK_SLEW   = 54
+
+ECO_SETTINGS = CORNERS DETAILED_ROUTE_END_ITERATION ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CLOCK_SLEW
 
 # ---- final stage and GDS
 # The fakeregfile ships no layout, like the fakerams.

@@ -74,6 +74,45 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# ---- register clock pins over the clock slew bound
+# The route can leave a leaf clock net longer than the tree built it: in run
+# r27 one leaf net of 13 flops grew from 11.3 to 16.2 fF of wire, and 5 of
+# its clock pins read 78 ps at SS and 72.9 ps at TT against sign-off's 60 ps.
+# The pins over the bound get a tree buffer of their own at their centre, as
+# the clock stage gives far sinks (flow/clock.tcl), and both nets are routed
+# again with the other changed nets. The bound is at SS, which read 7 to 12%
+# above sign-off's TT figure on runs r25 and r27.
+set clock_slew_bound $::env(ECO_CLOCK_SLEW)
+set slow_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $clock_slew_bound} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend slow_clock_pins [$iterm getNet] $iterm
+}
+set clock_index 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {net iterms} $slow_clock_pins {
+  set names {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $names]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $names] \
+    -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
+    -buffer_name eco_clock_buffer_$clock_index -net_name eco_clock_$clock_index
+  puts "eco_repair: [$net getName] gives $count clock pins over $clock_slew_bound ps to eco_clock_buffer_$clock_index"
+  incr clock_index
+}
+puts "eco_repair: $clock_index leaf clock nets split"
+if {$clock_index > 0} {
+  eco_read_spef
+}
+
 # ---- hold cells that hold the setup of their paths
 # The clock stage's trim (flow/hold_trim.tcl), now on extracted wires, to the
 # ECO's own margins.
