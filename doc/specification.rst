@@ -2180,6 +2180,15 @@ hold +3.0 ps after it. Sign-off passed, routing, the deck and LVS with it.
 Run r25, the release run, repeated run r24's ECO net for net, marker for
 marker and round for round, in 19 minutes on a faster machine.
 
+The ECO also mends clock slew that the route adds. In run r27 the detailed
+route gave one leaf clock net of 13 flops 16.2 fF of wire instead of the
+11.3 fF of run r25, with the same placement, and five of its clock pins
+read 78.0 ps at SS and 72.9 ps at TT against sign-off's limit of 60 ps at
+TT. Every register clock pin above ``ECO_CLOCK_SLEW`` (54 ps at SS, since
+the SS figure read 7 to 12% above sign-off's TT figure on runs r25 and r27)
+gets a tree buffer of its own at the centre of those pins before the
+repair, and the route of the changed nets then replaces the long branch.
+
 12.12 Flat timing in a parent
 -----------------------------
 
@@ -2241,6 +2250,10 @@ reaches the two roots at different times. In the parent the same wire is
 lumped, and the skew between the trees moves by 4.9 ps. A parent whose
 clock buffer and wire differ from the SDC's would move it as well, which
 is why each clock port now drives one root buffer beside its pin.
+
+With the root buffers, run r27 read hold at FF inside a tile of +2.5 ps flat
+against +2.4 ps alone, setup at SS of +24.6 ps against +24.3 ps, ring link
+hold at FF of +45.8 ps and ring link setup at SS of at least +715.9 ps.
 
 13. Protocol models
 ===================

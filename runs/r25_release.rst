@@ -200,8 +200,22 @@ database's figures are those above.
 The final layout picture (r25_release/final.jpg) shows the units, the SRAMs
 and the pin sides. It is the same picture as run r24's, byte for byte.
 
-Left unchecked: the deck on the 299 windows that it did not draw on run
-r25's GDS (the release run's deck also drew 75 windows and found
-nothing; whether they are the same windows was not checked); a violation between
-two nets that the ECO held, which its check does not act on; the views
-against a parent's flat timing.
+Left unchecked at the release: the deck on the 299 windows that it did not
+draw on run r25's GDS (the release run's deck also drew 75 windows and
+found nothing; whether they are the same windows was not checked); a
+violation between two nets that the ECO held, which its check does not act
+on; the views against a parent's flat timing.
+
+Checked after the release, on run r25's results:
+
+* Four further draws of the deck's windows (``signoff run
+  signoff/bpm_tile.toml --only drc --seed N``, N from 1 to 4, each with its
+  own output folder) passed, each on 75 windows, with markers only in the
+  rules that stock blocks break too. With the sign-off run's draw they
+  covered 221 of the 374 windows (r25_release/drc_windows.txt, counted by
+  ``scripts/drc_window_cover.py``). The draw favours the windows with more
+  wires, so the 153 left are the emptier ones.
+* The flat timing of two stops (specification 12.12) failed on the release
+  views: hold at FF inside each tile -1.9 ps, against +3.0 ps for the tile
+  alone (r25_release/flat_timing.txt), which run r27 traced to the clock
+  port nets.

@@ -357,6 +357,16 @@ stage that measures them.
      - 0
      - 12,788
      - 0 (router), 0 (ECO); routing passed; deck clean in 75 of 374 windows; LVS passed
+   * - r27
+     - 907ad5e
+     - ``make signoff`` from a clean clone beside the checkout; one root buffer beside each clock pin, flat timing of two stops in the run
+     - SIGNOFF FAIL (28 passed; clocks: 5 pins of one leaf net at 72.9 ps TT against 60); flat timing passed; own checks 22 of 24 steps, net_rc and sign-off failed
+     - +25.2
+     - 0
+     - +2.4
+     - 0
+     - 12,762
+     - 0 (router), 0 (ECO); routing passed; deck clean in 75 of 374 windows; LVS passed
 
 2. Records
 ==========
@@ -407,3 +417,7 @@ stage that measures them.
 * r26: r26_head.rst (``make signoff`` of the commit after the release,
   which rebuilt run r25's databases), with the sign-off lines and
   net-rc-bounds in r26_head/.
+* r27: r27_clock_root.rst (clock root buffers, flat timing in a parent,
+  one leaf clock net over the clock slew limit after routing), with the
+  sign-off lines, flat timing, clock slew, ECO and stage slack in
+  r27_clock_root/.
