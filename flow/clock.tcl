@@ -106,20 +106,23 @@ set leaf_sinks [dict create]
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-  dict lappend leaf_sinks [$iterm getNet] $iterm
+  dict lappend leaf_sinks [$iterm getNet] [list $pin $iterm]
 }
 set far_index 0
-dict for {net iterms} $leaf_sinks {
+dict for {net entries} $leaf_sinks {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   lassign [$driver getAvgXY] found driver_x driver_y
   set far_pins {}
+  set far_iterms {}
   set sum_x 0
   set sum_y 0
-  foreach iterm $iterms {
+  foreach entry $entries {
+    lassign $entry pin iterm
     lassign [$iterm getAvgXY] found x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} {
-      lappend far_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend far_pins $pin
+      lappend far_iterms $iterm
       incr sum_x $x
       incr sum_y $y
     }
@@ -127,10 +130,18 @@ dict for {net iterms} $leaf_sinks {
   if {[llength $far_pins] == 0} continue
   set count [llength $far_pins]
   estimate_parasitics -placement
-  insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins [get_pins $far_pins] \
+  set net_name [$net getName]
+  # Timing pins, not names, as in flow/eco_repair.tcl: get_pins does not
+  # find an instance name with escaped brackets again.
+  insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $far_pins \
     -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
     -buffer_name clock_far_buffer_$far_index -net_name clock_far_$far_index
-  puts "clock.tcl: [$net getName] gives $count far sinks to clock_far_buffer_$far_index"
+  foreach iterm $far_iterms {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] eq $net_name} {
+      error "clock.tcl: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is still on $net_name after insert_buffer"
+    }
+  }
+  puts "clock.tcl: $net_name gives $count far sinks to clock_far_buffer_$far_index"
   incr far_index
 }
 puts "clock.tcl: $far_index leaf nets split"

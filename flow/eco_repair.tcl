@@ -87,25 +87,38 @@ set slow_clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $clock_slew_bound} continue
   set iterm [sta::sta_to_db_pin $pin]
-  dict lappend slow_clock_pins [$iterm getNet] $iterm
+  dict lappend slow_clock_pins [$iterm getNet] [list $pin $iterm]
 }
+# The loads go to insert_buffer as timing pins, not as names: an instance
+# name holds escaped brackets, which get_pins does not find again, and
+# insert_buffer then moves nothing (run r29: RSZ-3015, the 5 pins stayed on
+# their net at 72.9 ps). Each pin is checked on its new net afterwards.
 set clock_index 0
 set dbu [$block getDbUnitsPerMicron]
-dict for {net iterms} $slow_clock_pins {
-  set names {}
+dict for {net entries} $slow_clock_pins {
+  set pins {}
   set sum_x 0
   set sum_y 0
-  foreach iterm $iterms {
-    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  foreach entry $entries {
+    lassign $entry pin iterm
+    lappend pins $pin
     lassign [$iterm getAvgXY] found x y
     incr sum_x $x
     incr sum_y $y
   }
-  set count [llength $names]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $names] \
+  set count [llength $pins]
+  set net_name [$net getName]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
     -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
     -buffer_name eco_clock_buffer_$clock_index -net_name eco_clock_$clock_index
-  puts "eco_repair: [$net getName] gives $count clock pins over $clock_slew_bound ps to eco_clock_buffer_$clock_index"
+  foreach entry $entries {
+    set iterm [lindex $entry 1]
+    set pin_net [$iterm getNet]
+    if {$pin_net eq "NULL" || [$pin_net getName] eq $net_name} {
+      error "eco_repair: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is still on $net_name after insert_buffer"
+    }
+  }
+  puts "eco_repair: $net_name gives $count clock pins over $clock_slew_bound ps to eco_clock_buffer_$clock_index"
   incr clock_index
 }
 puts "eco_repair: $clock_index leaf clock nets split"
