@@ -2188,6 +2188,11 @@ TT. Every register clock pin above ``ECO_CLOCK_SLEW`` (54 ps at SS, since
 the SS figure read 7 to 12% above sign-off's TT figure on runs r25 and r27)
 gets a tree buffer of its own at the centre of those pins before the
 repair, and the route of the changed nets then replaces the long branch.
+The pins go to ``insert_buffer`` as the timing pins that the slew query
+returned. Named by their database names, which hold escaped brackets, they
+were not found again, and in run r29 the buffer received no load and the
+five pins stayed at 72.9 ps; the ECO now checks that every pin is on the
+new net and stops if one is not.
 
 12.12 Flat timing in a parent
 -----------------------------

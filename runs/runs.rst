@@ -367,6 +367,26 @@ stage that measures them.
      - 0
      - 12,762
      - 0 (router), 0 (ECO); routing passed; deck clean in 75 of 374 windows; LVS passed
+   * - r28
+     - 87b54d7
+     - ``make signoff`` from a clean clone beside the checkout; the ECO splits clock pins above 54 ps at SS
+     - ended in the ECO when the machine stopped (run r27's figures through the detailed route)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r29
+     - 657cd7b
+     - as r28 (the flow of 87b54d7)
+     - SIGNOFF FAIL (28 passed; clocks: the same 5 pins at 72.9 ps TT, since the ECO's split moved no pin); own checks 22 of 24 steps, net_rc and sign-off failed
+     - +25.2
+     - 0
+     - +2.4
+     - 0
+     - 12,762
+     - 0 (router), 0 (ECO); routing passed; deck clean in 75 of 374 windows; LVS passed
 
 2. Records
 ==========
@@ -421,3 +441,6 @@ stage that measures them.
   one leaf clock net over the clock slew limit after routing), with the
   sign-off lines, flat timing, clock slew, ECO and stage slack in
   r27_clock_root/.
+* r28 and r29: r29_clock_split.rst (the ECO's clock pin split, which
+  moved no pin, and its fix), with the sign-off lines, the ECO's lines and
+  stage slack in r29_clock_split/.
