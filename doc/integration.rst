@@ -191,19 +191,19 @@ as driven by a BUFx2_ASAP7_75t_R and every output into a load of 5 fF.
 The delays count from the clock arrival at one register inside the tile,
 the register whose arrival lies nearest the mean of all registers of that
 clock. The hand-off SDC names its clock pin as the reference pin of every
-port delay. The port registers lie within 25.6 ps of that mean at the
-slow corner (run r25, sign-off's clock check), the ring port registers
-alone within 20.1 ps at SS and 12.6 ps at FF (run r25, the project's clock
+port delay. The port registers lie within 25.8 ps of that mean at the
+slow corner (run r30, sign-off's clock check), the ring port registers
+alone within 21.3 ps at SS and 13.2 ps at FF (run r30, the project's clock
 report of the final database, ``make clock-reports``). The reset inputs carry no budget. Their
 assertion is held inside the tile to 1,160 ps, and their release is
 synchronized.
 
 The Liberty models count from the clock pin of the tile, so the mean
 arrival must be added to a port's model values before they are held
-against its budget. The mean arrivals on the final database of run r25,
+against its budget. The mean arrivals on the final database of run r30,
 with the flow's extraction of the routed wires, are given below (ps).
 
-.. list-table:: Mean register clock arrival, run r25
+.. list-table:: Mean register clock arrival, run r30
    :header-rows: 1
    :widths: 30 35 35
 
@@ -211,17 +211,17 @@ with the flow's extraction of the routed wires, are given below (ps).
      - SS
      - FF
    * - core_clk
-     - 405.2
-     - 228.9
+     - 384.8
+     - 227.8
    * - ingress_clk
-     - 186.5
-     - 101.8
+     - 200.1
+     - 111.7
 
 The external delay of a ring port is the part of the hop that belongs to
 the chip: the launch at the neighbouring stop, the wire and its repeaters,
 and the clock skew between the two stops. The tile meets the rest of the
-period inside (bpm_tile specification, section 9). On run r25 the least
-setup slack at a ring port is +21.7 ps at ``ccw_in_flit[55]`` (sign-off,
+period inside (bpm_tile specification, section 9). On run r30 the least
+setup slack at a ring port is +24.0 ps at ``ccw_in_flit[55]`` (sign-off,
 SS, 5% derate).
 
 7. Pin map
@@ -261,7 +261,7 @@ across.
      - M5
      - 84
 
-The die of run r25 is 219.564 um by 169.29 um. Every layer from M1 to M9
+The die of run r30 is 219.564 um by 169.29 um. Every layer from M1 to M9
 is obstructed over the whole block.
 
 8. Power
@@ -277,17 +277,17 @@ inside the tile, so the chip grid must hold its drop at the tile's pins to
 the chip's total budget less the tile's 3%. With a total budget of 5%, for
 example, the chip grid has 2% up to the tile's pins.
 
-The measured figures are given below (run r25, sign-off). Both rest on the
+The measured figures are given below (run r30, sign-off). Both rest on the
 typical-only SRAM views and are estimates.
 
-.. list-table:: Power and static IR drop, run r25
+.. list-table:: Power and static IR drop, run r30
    :header-rows: 1
    :widths: 40 60
 
    * - Quantity
      - Value
    * - Power, workload at TT
-     - 70.32 mW, of which 58.17 mW in the SRAMs, 4.65 mW in the clock
+     - 70.34 mW, of which 58.17 mW in the SRAMs, 4.67 mW in the clock
        and 1.48 mW leakage
    * - Static IR drop, VDD
      - 1.68% (11.8 mV), worst at the ingress FIFO register file
@@ -306,9 +306,10 @@ their outputs are controlled only through the reset pins.
 
 The SDFH scan flops invert the scan input, so a chain inverts at every
 stage, and a chain with an odd number of flops delivers its pattern
-inverted. The chains of run r25 are listed below.
+inverted. The chains of run r30, the same as in run r25, are listed
+below.
 
-.. list-table:: Scan chains, run r25
+.. list-table:: Scan chains, run r30
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -331,7 +332,7 @@ inverted. The chains of run r25 are listed below.
 
 The chains keep the flops under one clock gate together, so their lengths
 differ. All 16 chains shift their pattern through the final netlist of run
-r25 (15,341 flops, ``make scan-shift``).
+r30 (15,341 flops, ``make scan-shift``).
 
 10. Views
 =========
@@ -367,17 +368,29 @@ stands.
      - Constraints of the tile in functional and shift mode, with the
        reference pins named (section 6) and no file sourced
 
-On the final database of run r25, the released database, every view
-passes its check (``make views`` inside ``make signoff``): the LEF has the
-804 signal pins on their planned edges and layers and VDD and VSS on M8
-and M9, the netlist has the 804 port bits of the RTL, the SDC of each mode
-has both clocks, names its 2 reference pins and sources nothing, and 799
-ports with a budget have the arc of their budget at all three corners.
-Against the budgets, the slow model leaves at least 25.9 ps on the ring
-inputs (at ``ccw_in_flit[55]``), 288.8 ps on the ring outputs (at
-``ccw_in_credit[0]``), 376.1 ps on the status outputs, 1,102.4 ps on the
-ingress inputs and 1,138.1 ps on ``ingress_tready``. The models carry no
-derate; sign-off, with its 5% derate, reads +21.7 ps at ``ccw_in_flit[55]``.
+On the final database of run r30, the database of release 1.1, every
+view passes its check (``make views`` inside ``make signoff``): the LEF
+has the 804 signal pins on their planned edges and layers and VDD and VSS
+on M8 and M9, the netlist has the 804 port bits of the RTL, the SDC of
+each mode has both clocks, names its 2 reference pins and sources
+nothing, and 799 ports with a budget have the arc of their budget at all
+three corners. Against the budgets, with the mean arrival of section 6
+added, the slow model leaves at least 76.3 ps on the ring inputs (at
+``ccw_in_flit[55]``), 225.5 ps on the core clock outputs (at
+``ccw_in_credit[0]``), 1,113.8 ps on the ingress inputs and 1,128.2 ps on
+``ingress_tready`` (run r25's views: 25.9 ps on the ring inputs and
+288.8 ps on the ring outputs). The models carry no derate; sign-off, with
+its 5% derate, reads +24.0 ps at ``ccw_in_flit[55]``.
+
+The views of run r30 were also timed flat, two instances closing one ring
+(``make flat-timing``, bpm_tile specification, section 12.12): hold at FF
+inside each tile read +2.5 ps against +2.4 ps alone, setup at SS +24.4 ps
+against +24.1 ps, and the ring links between the two stops +45.8 ps of
+hold at FF and at least +715.9 ps of setup at SS. The views of run r25
+(release 1.0), timed the same way after that release, read -1.9 ps of
+hold at FF inside each tile against +3.0 ps alone, because each clock
+port's net fed two tree roots up to 120 um apart; release 1.1 puts one
+root buffer beside each clock pin.
 
 The SRAM and register file macros have one Liberty view, a typical one,
 which every corner reads. The Liberty models at all three corners, the
@@ -389,7 +402,7 @@ for this reason.
 11. Known weaknesses
 ====================
 
-Release 1.0 comes from run r25 (``runs/r25_release.rst``), on which the
+Release 1.1 comes from run r30 (``runs/r30_release.rst``), on which the
 sign-off command passed for the sign-off and for the release bars. One of
 the project's own checks fails on it (the wire capacitance estimate below),
 so by the project's definition the tile is not signed off. The points
@@ -404,16 +417,19 @@ below stand in that release.
    * - Routing rules after the ECO
      - The ECO checks its own routes with the router's rule check in
        windows 1 um round their wires, and only markers that name one of
-       its nets. Sign-off's routing check passed on run r25; the deck
-       judged 75 of 374 windows. Internal to the tile.
+       its nets. Sign-off's routing check passed on run r30; the deck
+       judged 75 of 374 windows there (four more draws on run r25's
+       layout: 221 of 374, all clean). Internal to the tile.
    * - Hold, FF
-     - Met with +3.2 ps from a ring input register to a ring buffer entry
-       (``u_ring_stop/u_ccw.input_flit[21]``). On this kit, hold inside a
-       block has been read 4 to 6 ps worse in flat timing of a parent than
-       in the block alone; this tile has not been timed inside a parent,
-       so the parent should time these paths flat.
+     - Met with +2.4 ps from a pool cache entry to the write data of
+       ``u_pool_manager/u_pool_ram3`` (typical-only view). Timed flat, two
+       stops closing one ring read +2.5 ps there (section 10), with both
+       stops' clock pins reached at the same time and the ring links as
+       ideal wires carrying the port nets' capacitance. Clock skew between
+       the two stops' pins, or repeaters on the links, change these paths:
+       the parent should time them flat with its own tree and parasitics.
    * - Setup, SS
-     - Met with +21.7 ps at the ring input ``ccw_in_flit[55]``, whose
+     - Met with +24.0 ps at the ring input ``ccw_in_flit[55]``, whose
        register sits beside its pin behind hold delay cells. The input
        budget of section 6 holds with that slack.
    * - SRAM views
@@ -425,8 +441,8 @@ below stand in that release.
        signed off.
    * - Wire capacitance estimate
      - The flow's estimates before routing miss the project's bars against
-       extraction (10.6% at the median and 30.8% at the 90th percentile on
-       placement, run r25; bpm_tile specification, section 12.9). Every
+       extraction (10.4% at the median and 30.4% at the 90th percentile on
+       placement, run r30; bpm_tile specification, section 12.9). Every
        sign-off figure rests on the extraction of the routed layout, not
        on these estimates; a parent that times the tile before routing
        should use the Liberty models or the SPEF.

@@ -2192,7 +2192,9 @@ The pins go to ``insert_buffer`` as the timing pins that the slew query
 returned. Named by their database names, which hold escaped brackets, they
 were not found again, and in run r29 the buffer received no load and the
 five pins stayed at 72.9 ps; the ECO now checks that every pin is on the
-new net and stops if one is not.
+new net and stops if one is not. In run r30 the same five pins moved to
+``eco_clock_buffer_0``, and sign-off's worst register clock pin read
+45.8 ps at TT (49.8 ps at SS in the project's clock report).
 
 12.12 Flat timing in a parent
 -----------------------------
@@ -2259,6 +2261,8 @@ is why each clock port now drives one root buffer beside its pin.
 With the root buffers, run r27 read hold at FF inside a tile of +2.5 ps flat
 against +2.4 ps alone, setup at SS of +24.6 ps against +24.3 ps, ring link
 hold at FF of +45.8 ps and ring link setup at SS of at least +715.9 ps.
+Run r30, release 1.1, read the same flat figures, with setup at SS of
++24.4 ps flat against +24.1 ps alone.
 
 13. Protocol models
 ===================

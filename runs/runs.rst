@@ -387,6 +387,16 @@ stage that measures them.
      - 0
      - 12,762
      - 0 (router), 0 (ECO); routing passed; deck clean in 75 of 374 windows; LVS passed
+   * - r30
+     - cf587fd
+     - ``make signoff`` from a clean clone beside the checkout, then ``signoff run --release``; the ECO's clock split hands over timing pins; release 1.1
+     - SIGNOFF PASS (29 passed), and again under the release bars; own checks 23 of 24 steps, net_rc failed
+     - +24.0
+     - 0
+     - +2.4
+     - 0
+     - 12,762
+     - 0 (router), 0 (ECO); routing passed; deck clean in 75 of 374 windows; LVS passed
 
 2. Records
 ==========
@@ -444,3 +454,8 @@ stage that measures them.
 * r28 and r29: r29_clock_split.rst (the ECO's clock pin split, which
   moved no pin, and its fix), with the sign-off lines, the ECO's lines and
   stage slack in r29_clock_split/.
+* r30: r30_release.rst (release 1.1: ``make signoff`` from a clean clone
+  and the release bars), with the sign-off and release lines, the worst
+  path of each slack item, the ECO's lines, stage slack, the clock report,
+  flat timing, net capacitance, net-rc-bounds, the margins table and the
+  layout picture in r30_release/.

@@ -10,50 +10,58 @@ directions of the cluster ring with 144-bit flits. It is one flat block with
 nine SRAM macros, and the repository holds its RTL, testbench, protocol
 models, constraints, flow library and sign-off configuration.
 
-![Routed bpm_tile after the ECO, run r25: units in colour, macros and pin sides named](runs/r25_release/final.jpg)
+![Routed bpm_tile after the ECO, run r30: units in colour, macros and pin sides named](runs/r30_release/final.jpg)
 
 ## Status
 
-**Release 1.0 is commit 9fb5ceb**, made by run r25 (record:
-[runs/r25_release.rst](runs/r25_release.rst)). Run r25 is `make signoff
-THREADS=14` from a clean clone of commit 9fb5ceb beside the project's
+**Release 1.1 is commit cf587fd**, made by run r30 (record:
+[runs/r30_release.rst](runs/r30_release.rst)). Run r30 is `make signoff
+THREADS=14` from a clean clone of commit cf587fd beside the project's
 checkout, with an empty build folder, and then, in the same clone,
-`signoff run signoff/bpm_tile.toml --release -j 14` on its results. Both
-ended `SIGNOFF PASS bpm_tile: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults`. The sign-off met timing at every corner in both
-modes (setup +21.7 ps at SS, hold +3.2 ps at FF), slew and every
-electrical limit, the clocks, IR drop, routing, the deck in its 75 of 374
-windows, LVS, the function checks, the goals and the comparison with the
-recorded figures of run r24, and `make views` built every hand-off view
-from the released database and passed its checks.
+`signoff run signoff/bpm_tile.toml --release --out build/release -j 14`
+on its results. Both ended `SIGNOFF PASS bpm_tile: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults`. The sign-off met
+timing at every corner in both modes (setup +24.0 ps at SS, hold +2.4 ps
+at FF), slew and every electrical limit, the clocks, IR drop, routing, the
+deck in its 75 of 374 windows, LVS, the function checks, the goals and the
+comparison with the recorded figures of run r24, and `make views` built
+every hand-off view from the released database and passed its checks.
+Flat timing of two stops closing one ring, from those views, passed.
+
+Release 1.0 (commit 9fb5ceb, run r25, [runs/r25_release.rst](runs/r25_release.rst))
+stands as tagged. Its views, timed flat in a parent after the release,
+read hold at FF of -1.9 ps inside each tile against +3.0 ps alone, since
+each clock port's net fed two tree roots up to 120 um apart. Release 1.1
+puts one root buffer beside each clock pin ahead of both trees (flat:
++2.5 ps against +2.4 ps alone), times the pair inside `make signoff`, and
+gives register clock pins that the route leaves above 54 ps at SS a
+buffer of their own in the ECO. Runs r27 and r29 failed sign-off on five
+such pins of one leaf clock net (72.9 ps at TT against 60); in run r29 the
+ECO's split had named the pins by escaped database names and moved none
+([runs/r29_clock_split.rst](runs/r29_clock_split.rst)). Run r30 moved them,
+and its worst register clock pin reads 45.8 ps at TT.
 
 **bpm_tile is not signed off.** The project's definition of sign-off asks
 for SIGNOFF PASS and for every one of its own checks to pass, and one of
 them fails: net_rc, the first flow result, the wire-capacitance estimate
-before routing against the extraction, stays over its bars (placement
-10.6% at the median and 30.8% at the 90th percentile, global route 9.6%
-and 31.3%, against 5% and 15%). Four different ways of closing it were
-measured on the run's own nets, and none meets the bars, since the
-coupling capacitance to each net's routed neighbours (56.6% of the wire
-capacitance at the median) is not known before routing. The best
-global-route estimate, with a term for the other nets' guides beside each
-net, reads 6.7% and 20.9%, and even each net's exact routed lengths with
-that term give 5.2% and 16.7% (specification 12.9, `make
-net-rc-bounds`). The item stays in [signoff/pending](signoff/pending)
-with this figure and cause, and the release went on from run r25's
+before routing against the extraction, stays over its bars (run r30:
+placement 10.4% at the median and 30.4% at the 90th percentile, global
+route 9.6% and 31.1%, against 5% and 15%). Four different ways of closing
+it were measured on the run's own nets (`make net-rc-bounds`, runs r25
+and r30), and none meets the bars, since the
+coupling capacitance to each net's routed neighbours (56.8% of the wire
+capacitance at the median in run r30) is not known before routing. The
+best global-route estimate, with a term for the other nets' guides beside
+each net, reads 6.7% and 20.9%, and even each net's exact routed lengths
+with that term give 5.2% and 16.9% (run r30; specification 12.9). The item stays in [signoff/pending](signoff/pending)
+with this figure and cause, and the release went on from run r30's
 routed database with it open. It concerns the flow's estimates only: every
 sign-off figure rests on the extraction of the routed layout. Every other
 own check of the run passed, the stage-margin check (the second flow
 result) among them.
 
-The figures in the table come from run r25 unless a row names another
-source. Run r25 reproduced run r24 (commits 411a5d5 to c641c78) stage by
-stage, to the same routed database and the same sign-off figures. Run
-r26, `make signoff` from a clean clone of commit 64670c1 after the
-release, rebuilt run r25's final database to the same SHA-1 and ended
-with the same sign-off lines and own checks
-([runs/r26_head.rst](runs/r26_head.rst)). Runs are recorded in
-[runs/runs.rst](runs/runs.rst).
+The figures in the table come from run r30 unless a row names another
+source. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 Run r24 was the first run to end SIGNOFF PASS (record:
 [runs/r24_signoff.rst](runs/r24_signoff.rst)). It was `make signoff
@@ -114,42 +122,44 @@ netlist byte for byte in two syntheses of commit 1ed9412.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | sign-off setup +21.7 ps (ccw_in_flit[55]); flow: placement +72.8, clock stage +35.3, global route +24.1, routed +23.4, after the ECO +23.4 ps | run r25 |
-| Hold, fast corner | met | sign-off +3.2 ps at FF (ring input register to a ring buffer entry), +13.2 ps at TT, +14.6 ps at SS; flow: routed -34.6, after the ECO +3.0 ps | run r25 |
-| Burst acquires a cycle | at least 1.0 | 1.000 | run r25, sign-off bench |
-| Burst releases a cycle | at least 1.0 | 1.000 | run r25, sign-off bench |
-| Acquire latency | at most 8 cycles | 6 cycles | run r25, sign-off bench |
-| Standard cells | 72,500 planned | 76,644 after synthesis, 81,101 after the ECO; the sign-off size check passed | run r25 |
-| Die area | at most 37,171 um2 | 37,170.0 um2 (219.564 x 169.29 um) | run r25, sign-off |
-| Utilization | 54% | 53.4% of the core on the routed layout (`scripts/check_floorplan.py`) | run r25 |
-| SLVT share of instances | at most 35% | 21.4% of 81,101 cells | run r25, `make vt-share` |
-| Scan | 16 chains | all 16 shift their pattern through the final netlist (15,341 flops) | run r25, `scripts/scan_shift.py` |
-| Control outputs after reset | never unknown | known from release on, four-state Icarus | run r25, `make xcheck` |
-| Coverage | 90% of lines and branches | pass (3 of 3 items) | run r25, sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | run r25, sign-off mutants |
-| Ring port registers against the mean | within 58.1 ps | 25.6 ps at SS over all port registers (sign-off clocks); ring registers 20.1 ps at SS, 12.6 ps at FF (own clock report of the final database) | run r25 |
-| Clock slew | 60 ps | 43.5 ps at TT (sign-off clocks), 48.8 ps at SS and 41.8 ps at FF (own clock report of the final database) | run r25 |
-| Slew | 0.32 ns | met at every corner (electrical 13 of 13); flow: 176 violations on the routed database, 0 after the ECO; slew-margin check 1.696 at p99, asking 41.0% against 46% | run r25, sign-off electrical |
-| Net capacitance, estimate against extracted | 5% at the median, 15% at the 90th percentile | placement 10.6% and 30.8%, global route 9.6% and 31.3% over 14,796 nets (open) | run r25, `make net-rc` |
-| Stage margins | sign-off no worse than each stage less its margin | held at every stage for setup and hold (setup: placement lost 51.1 ps against 70, the clock stage 13.6 against 80, global route 2.4 against 30) | run r25, `make check-margins` |
-| Detailed route | no violation | full route 0 (45 min 56 s on 14 threads, 2 h 30 min in run r24 on another machine; iteration 0 23,014); the ECO's routes 0, and its rule check 0 markers on its nets after two further rounds | run r25 |
-| DRC, LVS, routing | clean | routing passed, LVS passed, the deck found nothing in its 75 of 374 windows, in the sign-off and again in the release run | run r25, sign-off |
-| Power, workload at TT | reported | 70.32 mW (estimate: typical-only SRAM views; 58.17 mW in the SRAMs) | run r25, sign-off power |
-| IR drop | at most 3% | 1.68% (11.8 mV) (estimate, from the SRAM powers) | run r25, sign-off ir |
-| Antennas | none | the kit has no antenna rules (sign-off N/A) | run r25 |
-| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built from the released database and checked: 804 LEF pins on their edges, 804 netlist port bits as in the RTL, 799 ports with their budget's arc at each corner, no outside path in the SDC | run r25, `make views` |
-| Release bars | `signoff run --release` passes | SIGNOFF PASS, 29 passed | run r25 |
+| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | sign-off setup +24.0 ps (ccw_in_flit[55]); flow: placement +72.8, clock stage +38.0, global route +10.1, routed -3.8, after the ECO +24.1 ps | run r30 |
+| Hold, fast corner | met | sign-off +2.4 ps at FF (pool cache entry to the write data of u_pool_ram3), +12.8 ps at TT, +17.9 ps at SS; flow: routed -33.8, after the ECO +2.4 ps; flat in a parent of two stops +2.5 ps at FF | run r30 |
+| Burst acquires a cycle | at least 1.0 | 1.000 | run r30, sign-off bench |
+| Burst releases a cycle | at least 1.0 | 1.000 | run r30, sign-off bench |
+| Acquire latency | at most 8 cycles | 6 cycles | run r30, sign-off bench |
+| Standard cells | 72,500 planned | 76,644 after synthesis, 80,839 after the ECO; the sign-off size check passed | run r30 |
+| Die area | at most 37,171 um2 | 37,170.0 um2 (219.564 x 169.29 um) | run r30, sign-off |
+| Utilization | 54% | 53.3% of the core on the routed layout (`scripts/check_floorplan.py`) | run r30 |
+| SLVT share of instances | at most 35% | 21.4% of 80,839 cells | run r30, `make vt-share` |
+| Scan | 16 chains | all 16 shift their pattern through the final netlist (15,341 flops) | run r30, `scripts/scan_shift.py` |
+| Control outputs after reset | never unknown | known from release on, four-state Icarus | run r30, `make xcheck` |
+| Coverage | 90% of lines and branches | 592 of 592 lines, 243 of 243 branches | run r30, sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | run r30, sign-off mutants |
+| Ring port registers against the mean | within 58.1 ps | 25.8 ps at SS over all port registers (sign-off clocks); ring registers 21.3 ps at SS, 13.2 ps at FF (own clock report of the final database) | run r30 |
+| Clock slew | 60 ps | 45.8 ps at TT (sign-off clocks), 49.8 ps at SS and 45.3 ps at FF (own clock report of the final database) | run r30 |
+| Slew | 0.32 ns | met at every corner (electrical 13 of 13, worst 0.285 ns at SS); flow: 119 violations on the routed database, 0 after the ECO; slew-margin check 1.766 at p99, asking 43.4% against 46% | run r30, sign-off electrical |
+| Net capacitance, estimate against extracted | 5% at the median, 15% at the 90th percentile | placement 10.4% and 30.4%, global route 9.6% and 31.1% over 14,770 nets (open) | run r30, `make net-rc` |
+| Stage margins | sign-off no worse than each stage less its margin | held at every stage for setup and hold (setup: placement lost 48.8 ps against 70, the clock stage 14.0 against 80, global route gained 13.9 against 30 allowed) | run r30, `make check-margins` |
+| Detailed route | no violation | full route 0 (56 min 51 s on 14 threads; iteration 0 22,569); the ECO's routes 0, and its rule check 0 markers on its nets after two further rounds | run r30 |
+| DRC, LVS, routing | clean | routing passed, LVS passed, the deck found nothing in its 75 of 374 windows, in the sign-off and again in the release run; four further draws on run r25's layout covered 221 of 374 windows, all clean | run r30; run r25 |
+| Power, workload at TT | reported | 70.34 mW (estimate: typical-only SRAM views; 58.17 mW in the SRAMs) | run r30, sign-off power |
+| IR drop | at most 3% | 1.68% (11.8 mV) (estimate, from the SRAM powers) | run r30, sign-off ir |
+| Antennas | none | the kit has no antenna rules (sign-off N/A) | run r30 |
+| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built from the released database and checked: 804 LEF pins on their edges, 804 netlist port bits as in the RTL, 799 ports with their budget's arc at each corner, no outside path in the SDC | run r30, `make views` |
+| Flat timing in a parent | not asked; integration | two stops closing one ring, from the views: hold at FF +2.5 ps flat against +2.4 ps alone, ring links +45.8 ps of hold at FF and at least +715.9 ps of setup at SS | run r30, `make flat-timing` |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS, 29 passed | run r30 |
 
-Closed in run r25: setup and hold at every corner in both modes, slew
+Closed in run r30: setup and hold at every corner in both modes, slew
 and the other electrical limits, the clocks (slew and port register
 spread), IR drop, routing, the deck's windows, LVS, gate-level simulation,
 the function checks, equivalence, the throughput and latency goals, scan,
-the SLVT share, the size, the stage margins, the slew-margin check, the
-lock comparison, the record comparison, the hand-off views, the sign-off
-and the release bars, from one `make signoff` of a clean clone through the
-ECO without a rerun. Open: the net capacitance bars (net_rc), a measure of
-the flow's estimates before routing, with which release 1.0 was made, so
-the tile is not signed off by the project's definition.
+the SLVT share, the size, the stage margins, the slew-margin check, flat
+timing in a parent, the lock comparison, the record comparison, the
+hand-off views, the sign-off and the release bars, from one `make
+signoff` of a clean clone through the ECO without a rerun. Open: the net
+capacitance bars (net_rc), a measure of the flow's estimates before
+routing, with which release 1.1 was made, so the tile is not signed off
+by the project's definition.
 
 ## Known weaknesses
 
@@ -240,6 +250,24 @@ the tile is not signed off by the project's definition.
   select and enable gates and eight buffers. The RTL no longer stores
   these bits.
 
+- Hold at FF inside the tile is met by +2.4 ps (run r30), on the write
+  data of a pool SRAM, whose view is typical only. Flat timing of two
+  stops (`make flat-timing`) read +2.5 ps there; it models the ring links
+  as ideal wires with the port nets' extracted capacitance lumped on them
+  (OpenSTA puts no SPEF on a net that crosses the tile edge), and its
+  clocks reach both tiles at the same time, each pin through a BUFx2. A
+  chip whose clock tree feeds the two stops with skew between them, or whose ring wires carry
+  repeaters, must time these paths flat with its own parasitics.
+- The ECO splits register clock pins above 54 ps at SS onto a buffer of
+  their own (run r30: one leaf net, 5 pins). The bound rests on the SS
+  figure reading 7 to 12% above sign-off's TT figure in runs r25 and r27;
+  a pin between 54 and 60 ps at TT whose SS figure reads less would pass
+  the ECO and fail sign-off. The split does not cover macro clock pins.
+- Sign-off's deck judges 75 of the 374 windows of the die in each run. Four
+  further draws with other seeds covered 221 windows, all clean, on run
+  r25's layout only; run r30's layout was judged in the 75 windows of its
+  own sign-off and release runs.
+
 ## Tools
 
 The project needs these tools, all on the machine's path:
@@ -287,6 +315,7 @@ Other targets:
 | `make eco` | timing ECO on the routed database (`flow/eco.tcl`): hold-cell trim, design, setup and hold repair on extracted wires, a route of the changed nets alone, and the router's rule check in windows round each route with up to three further rounds; `make signoff` runs it between the route and the final stage |
 | `make final-reports`, `make final-picture` | slack of each stage at both corners and the final layout's picture |
 | `make net-rc`, `make net-rc-test` | placement and global-route estimates of net capacitance against the extraction, judged against their bars, and the bad case; `make layer-rc-table LAYER_RC_RUN=NAME` fits `flow/layer_rc_table.tcl` from the same tables; `make net-rc-bounds` fits tables by direction and by layer on the run's own nets, with and without a term for the other nets' global-route guides beside each net, and gives the bound that the routed lengths set (specification 12.9), and judges nothing |
+| `make flat-timing`, `make flat-timing-test` | two stops closing one ring (`tests/flat/bpm_pair.v`), timed flat in OpenSTA at SS and FF from the views, each tile's paths against the tile alone and the ring links between them; the test target shows it failing on 300 ps of clock skew between the stops (`tests/cases/flat_skew_bad.sdc`) |
 | `make check-platform` | the run-time platform against the installed kit: only the M7 top signal layer and the added don't-use cells may differ; `check-platform-test` shows it failing on `tests/cases/platform_bad.sh` |
 | `make scan-shift`, `make xcheck`, `make vt-share` | the project's own checks: scan shift through every chain on the placed netlist, four-state reset simulation, SLVT share; each has a `-test` target that shows it fails on its bad case in `tests/cases/` |
 
