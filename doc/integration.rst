@@ -418,8 +418,9 @@ below stand in that release.
      - The ECO checks its own routes with the router's rule check in
        windows 1 um round their wires, and only markers that name one of
        its nets. Sign-off's routing check passed on run r30; the deck
-       judged 75 of 374 windows there (four more draws on run r25's
-       layout: 221 of 374, all clean). Internal to the tile.
+       judged 75 of 374 windows in the sign-off, and eight further draws
+       on the same layout brought that to 275 of 374, all clean.
+       Internal to the tile.
    * - Hold, FF
      - Met with +2.4 ps from a pool cache entry to the write data of
        ``u_pool_manager/u_pool_ram3`` (typical-only view). Timed flat, two

@@ -178,6 +178,13 @@ SRAMs along the north edge, the two portal SRAMs at the south-west and
 south-east, the ingress FIFO register files and flow table at the south
 centre, units in colour, and the pin sides named.
 
-Left unchecked: the deck's other 299 windows (four further draws on run
-r25's layout covered 221 of 374); a violation between two nets that the
-ECO held; the SRAM corners, since the SRAM views are typical only.
+Checked after the release, on run r30's results: eight further draws of
+the deck's windows (``signoff run signoff/bpm_tile.toml --only drc --seed
+N --out build/drc_seedN -j 7``, N from 1 to 8) passed, each on 75
+windows, with markers only in the rules that stock blocks break too. With
+the sign-off's draw they covered 275 of the 374 windows
+(r30_release/drc_windows.txt, counted by ``scripts/drc_window_cover.py``).
+
+Left unchecked: the deck's other 99 windows, the emptier ones; a
+violation between two nets that the ECO held; the SRAM corners, since the
+SRAM views are typical only.

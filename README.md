@@ -26,7 +26,9 @@ at FF), slew and every electrical limit, the clocks, IR drop, routing, the
 deck in its 75 of 374 windows, LVS, the function checks, the goals and the
 comparison with the recorded figures of run r24, and `make views` built
 every hand-off view from the released database and passed its checks.
-Flat timing of two stops closing one ring, from those views, passed.
+Flat timing of two stops closing one ring, from those views, passed, and
+eight further draws of the deck on the released layout passed, 275 of the
+374 windows judged in all.
 
 Release 1.0 (commit 9fb5ceb, run r25, [runs/r25_release.rst](runs/r25_release.rst))
 stands as tagged. Its views, timed flat in a parent after the release,
@@ -141,7 +143,7 @@ netlist byte for byte in two syntheses of commit 1ed9412.
 | Net capacitance, estimate against extracted | 5% at the median, 15% at the 90th percentile | placement 10.4% and 30.4%, global route 9.6% and 31.1% over 14,770 nets (open) | run r30, `make net-rc` |
 | Stage margins | sign-off no worse than each stage less its margin | held at every stage for setup and hold (setup: placement lost 48.8 ps against 70, the clock stage 14.0 against 80, global route gained 13.9 against 30 allowed) | run r30, `make check-margins` |
 | Detailed route | no violation | full route 0 (56 min 51 s on 14 threads; iteration 0 22,569); the ECO's routes 0, and its rule check 0 markers on its nets after two further rounds | run r30 |
-| DRC, LVS, routing | clean | routing passed, LVS passed, the deck found nothing in its 75 of 374 windows, in the sign-off and again in the release run; four further draws on run r25's layout covered 221 of 374 windows, all clean | run r30; run r25 |
+| DRC, LVS, routing | clean | routing passed, LVS passed, the deck found nothing in its 75 of 374 windows, in the sign-off and again in the release run; with eight further draws on the same layout (seeds 1 to 8, each passing) it covered 275 of 374 windows, all clean | run r30 |
 | Power, workload at TT | reported | 70.34 mW (estimate: typical-only SRAM views; 58.17 mW in the SRAMs) | run r30, sign-off power |
 | IR drop | at most 3% | 1.68% (11.8 mV) (estimate, from the SRAM powers) | run r30, sign-off ir |
 | Antennas | none | the kit has no antenna rules (sign-off N/A) | run r30 |
@@ -230,8 +232,8 @@ by the project's definition.
   grew to 12.9 GB (trial r22h, stopped). New and resized cells borrow the
   access points of placed twins, since the router's own pin access crashed
   as it wrote them back (run r22c).
-- The router's first iteration leaves 23,014 markers in runs r23 to r25, with
-  AO32x1 and AO32x2 barred (24,007 in run r22, 31,981 in run r18). The
+- The router's first iteration leaves 23,014 markers in runs r23 to r25
+  and 22,569 in runs r27 to r30, with AO32x1 and AO32x2 barred (24,007 in run r22, 31,981 in run r18). The
   scan flops carry the most (6,447, 42.0 a hundred cells); per cell the
   most sit on OA33x2 (167.3 a hundred cells, 49 cells), ICGx1 (56.2) and
   OA211x2 (53.1).
@@ -263,10 +265,11 @@ by the project's definition.
   figure reading 7 to 12% above sign-off's TT figure in runs r25 and r27;
   a pin between 54 and 60 ps at TT whose SS figure reads less would pass
   the ECO and fail sign-off. The split does not cover macro clock pins.
-- Sign-off's deck judges 75 of the 374 windows of the die in each run. Four
-  further draws with other seeds covered 221 windows, all clean, on run
-  r25's layout only; run r30's layout was judged in the 75 windows of its
-  own sign-off and release runs.
+- Sign-off's deck judges 75 of the 374 windows of the die in each run.
+  On run r30's layout, eight further draws with other seeds passed, and
+  with the sign-off's draw they covered 275 of the 374 windows
+  (runs/r30_release/drc_windows.txt). The draw favours windows with more
+  wires, so the 99 left unjudged are the emptier ones.
 
 ## Tools
 
