@@ -111,27 +111,8 @@ foreach {check delay} {setup max hold min} {
 }
 
 # ---- ring links into each tile
-# The ring inputs of every tile are driven by the other tile, so each group
-# of input pins gives the worst path of its link.
-set groups {
-  cw_in          {cw_in_valid cw_in_flit[*]}
-  cw_out_credit  {cw_out_credit[*]}
-  ccw_in         {ccw_in_valid ccw_in_flit[*]}
-  ccw_out_credit {ccw_out_credit[*]}
-}
-foreach tile $tiles {
-  foreach {group names} $groups {
-    set pins [get_pins [lmap name $names {string cat $tile / $name}]]
-    foreach {check delay} {setup max hold min} {
-      set path_end [lindex [find_timing_paths -path_delay $delay -through $pins -group_path_count 1] 0]
-      if {$path_end eq ""} {
-        error "flat_timing: no $check path into $tile through $group"
-      }
-      puts $out [format "link %s %s %s %.2f %s %s" $tile $group $check [get_property $path_end slack] \
-                   [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
-    }
-  }
-}
+source [file join [file dirname [info script]] link_timing.tcl]
+link_timing $out $tiles -through
 
 puts $out "end"
 close $out

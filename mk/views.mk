@@ -17,15 +17,20 @@ VIEWS_SPEF    ?= $(RESULTS)/6_final.spef
 VIEW_CORNERS = $(CORNERS) typical
 TYPICAL_LIB_FILES = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
 
+# Each corner has a late model, for setup, and an early one, for hold.
+VIEW_LATE_MODELS  = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bpm_tile_$(corner).lib)
+VIEW_EARLY_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bpm_tile_$(corner)_early.lib)
+VIEW_MODELS       = $(VIEW_LATE_MODELS) $(VIEW_EARLY_MODELS)
+
 VIEW_FILES = $(VIEWS)/bpm_tile.gds $(VIEWS)/bpm_tile.lef $(VIEWS)/bpm_tile.v \
-             $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bpm_tile_$(corner).lib) \
+             $(VIEW_MODELS) \
              $(VIEWS)/bpm_tile.spef $(VIEWS)/bpm_tile_func.sdc $(VIEWS)/bpm_tile_shift.sdc
 
 .PHONY: views views-gds views-lef views-lib views-netlist views-spef views-sdc views-test
 views:         $(VIEW_FILES)
 views-gds:     $(VIEWS)/bpm_tile.gds
 views-lef:     $(VIEWS)/bpm_tile.lef
-views-lib:     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bpm_tile_$(corner).lib)
+views-lib:     $(VIEW_MODELS)
 views-netlist: $(VIEWS)/bpm_tile.v
 views-spef:    $(VIEWS)/bpm_tile.spef
 views-sdc:     $(VIEWS)/bpm_tile_func.sdc $(VIEWS)/bpm_tile_shift.sdc
@@ -77,12 +82,22 @@ $(VIEWS)/bpm_tile.lef: $(STAMPS)/gds.done $(VIEWS)/bpm_tile.v flow/views_lef.tcl
 # model's constraints are func.sdc without set_driving_cell. Port delays and
 # set_load are dropped as well, together with the arrivals they are placed
 # against, because the parent brings its own budgets and loads and the output
-# arcs are tables over load. Note that write_timing_model sets the derates
-# aside as well, so the models carry none of those in func.sdc.
+# arcs are tables over load. write_timing_model sets the derates aside, and
+# gives each clocked output its latest arrival only, so the derates go to a
+# file of their own, and the same session times every port arc with and
+# without them (flow/views_liberty.tcl). scripts/liberty_derate.py then
+# writes the late model (setup margins and latest clock-to-output, with the
+# derates) and the early model (the same margins, earliest clock-to-output).
 $(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
 	@mkdir -p $(@D)
-	grep -v -E '^[[:space:]]*(set_driving_cell|set_load|set_input_delay|set_output_delay)[[:space:]]|at_mean_arrival' \
+	grep -v -E '^[[:space:]]*(set_driving_cell|set_load|set_input_delay|set_output_delay|set_timing_derate)[[:space:]]|at_mean_arrival' \
 	  $< > $@.new
+	mv $@.new $@
+
+$(VIEWS_WORK)/func_derate.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -E '^[[:space:]]*set_timing_derate[[:space:]]' $< > $@.new \
+	  || { echo "FAIL views: no set_timing_derate in $<"; exit 1; }
 	mv $@.new $@
 
 # Every model is written in its own session that holds only its corner's
@@ -91,16 +106,32 @@ $(VIEWS_WORK)/func_model.sdc: constraints/func.sdc
 # arcs against the budgets of the func SDC view, and at the slow corner
 # against their values.
 model_settings = CORNERS=$* TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES)' \
-                 VIEWS_SDC=$(CURDIR)/$(VIEWS_WORK)/func_model.sdc VIEWS_SPEF=$(abspath $(VIEWS_SPEF))
+                 VIEWS_SDC=$(CURDIR)/$(VIEWS_WORK)/func_model.sdc VIEWS_SPEF=$(abspath $(VIEWS_SPEF)) \
+                 VIEWS_DERATE=$(CURDIR)/$(VIEWS_WORK)/func_derate.sdc \
+                 VIEWS_DERATE_OUT=$(CURDIR)/$(VIEWS_WORK)/bpm_tile_$*_figures.csv.new
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bpm_tile_$(corner).lib): $(VIEWS)/bpm_tile_%.lib: \
-    $(STAMPS)/gds.done $(VIEWS_WORK)/func_model.sdc $(VIEWS)/bpm_tile_func.sdc \
-    flow/views_liberty.tcl flow/views_check.tcl
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/bpm_tile_$(corner)_raw.lib): $(VIEWS_WORK)/bpm_tile_%_raw.lib: \
+    $(STAMPS)/gds.done $(VIEWS_WORK)/func_model.sdc $(VIEWS_WORK)/func_derate.sdc flow/views_liberty.tcl
 	$(if $(VIEWS_SPEF),$(call view_input,$(VIEWS_SPEF)))
 	$(call view_run,views_liberty.tcl,views_liberty_$*,$(model_settings))
-	VIEWS_KIND=liberty VIEWS_FILE=$@.new VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS)/bpm_tile_func.sdc \
-	  VIEWS_ARRIVAL=$(VIEWS_WORK)/clock_arrival_func.txt $(CHECK_VIEW)
+	mv $(VIEWS_WORK)/bpm_tile_$*_figures.csv.new $(VIEWS_WORK)/bpm_tile_$*_figures.csv
 	mv $@.new $@
+
+check_model = VIEWS_KIND=liberty VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS)/bpm_tile_func.sdc \
+              VIEWS_ARRIVAL=$(VIEWS_WORK)/clock_arrival_func.txt $(CHECK_VIEW)
+
+$(VIEW_LATE_MODELS): $(VIEWS)/bpm_tile_%.lib: $(VIEWS_WORK)/bpm_tile_%_raw.lib scripts/liberty_derate.py \
+    $(VIEWS)/bpm_tile_func.sdc flow/views_check.tcl
+	scripts/liberty_derate.py $< $(VIEWS_WORK)/bpm_tile_$*_figures.csv $@.new $(VIEWS)/bpm_tile_$*_early.lib.new \
+	  > $(VIEWS_WORK)/liberty_derate_$*.txt || { cat $(VIEWS_WORK)/liberty_derate_$*.txt; exit 1; }
+	@cat $(VIEWS_WORK)/liberty_derate_$*.txt
+	VIEWS_FILE=$@.new $(check_model)
+	VIEWS_FILE=$(VIEWS)/bpm_tile_$*_early.lib.new $(check_model)
+	mv $(VIEWS)/bpm_tile_$*_early.lib.new $(VIEWS)/bpm_tile_$*_early.lib
+	mv $@.new $@
+
+$(VIEW_EARLY_MODELS): $(VIEWS)/bpm_tile_%_early.lib: $(VIEWS)/bpm_tile_%.lib
+	@test -s $@ || { echo "FAIL views: $@ was not written with $<"; exit 1; }
 
 # ---- parasitics
 $(VIEWS)/bpm_tile.spef: $(STAMPS)/gds.done
@@ -134,7 +165,9 @@ $(VIEWS)/bpm_tile_%.sdc: $(STAMPS)/gds.done constraints/%.sdc $(VIEWS)/bpm_tile.
 # Each check must fail on its bad view, or this target fails: the abstract
 # with the pin cw_in_flit[0] cut out or moved to the wrong half of its edge,
 # the netlist with a port bit less than the RTL, the SDC that sources the
-# sign-off procs, and the slow model against a core clock 300 ps late.
+# sign-off procs, and the slow model against a core clock 300 ps late. The
+# model writer must also refuse figures whose derated hold slack of one
+# input lies 100 ps above its plain slack.
 VIEWS_BAD = $(VIEWS_WORK)/bad
 
 # $(call expect_fail,SETTINGS,NAME,FAIL LINE): the check fails with FAIL LINE
@@ -145,7 +178,8 @@ define expect_fail
 	grep '^FAIL $(3)' $(VIEWS_BAD)/$(2).out
 endef
 
-views-test: $(VIEWS)/bpm_tile.lef $(VIEWS)/bpm_tile.v $(VIEWS)/bpm_tile_func.sdc $(VIEWS)/bpm_tile_slow.lib
+views-test: $(VIEWS)/bpm_tile.lef $(VIEWS)/bpm_tile.v $(VIEWS)/bpm_tile_func.sdc $(VIEWS)/bpm_tile_slow.lib \
+            $(VIEWS_WORK)/bpm_tile_fast_raw.lib
 	@mkdir -p $(VIEWS_BAD)
 	awk '/^  PIN cw_in_flit\[0\]$$/ {skip = 1} !skip {print} /^  END cw_in_flit\[0\]$$/ {skip = 0}' \
 	  $(VIEWS)/bpm_tile.lef > $(VIEWS_BAD)/pin_missing.lef
@@ -156,4 +190,11 @@ views-test: $(VIEWS)/bpm_tile.lef $(VIEWS)/bpm_tile.v $(VIEWS)/bpm_tile_func.sdc
 	$(call expect_fail,VIEWS_KIND=sdc VIEWS_FILE=$(VIEWS_BAD)/sourced.sdc VIEWS_NETLIST=$(VIEWS)/bpm_tile.v,sourced,sdc: .* sources a file)
 	$(call expect_fail,VIEWS_KIND=liberty VIEWS_FILE=$(VIEWS)/bpm_tile_slow.lib VIEWS_CORNER=slow \
 	  VIEWS_SDC=$(VIEWS)/bpm_tile_func.sdc VIEWS_ARRIVAL=$(VIEWS_BAD)/late_arrival.txt,late_arrival,liberty: cw_in_)
+	awk -F, 'BEGIN {OFS = ","} $$1 == "cw_in_flit[0]" && $$4 == "hold_rise" && $$5 == "derated" {$$6 += 100} {print}' \
+	  $(VIEWS_WORK)/bpm_tile_fast_figures.csv > $(VIEWS_BAD)/figures_hold.csv
+	@if scripts/liberty_derate.py $(VIEWS_WORK)/bpm_tile_fast_raw.lib $(VIEWS_BAD)/figures_hold.csv \
+	    $(VIEWS_BAD)/late.lib $(VIEWS_BAD)/early.lib > $(VIEWS_BAD)/figures_hold.out 2>&1; then \
+	  echo "liberty_derate passed the bad figures"; exit 1; \
+	fi
+	grep '^FAIL liberty_derate: cw_in_flit\[0\]: the derates lower the hold margin' $(VIEWS_BAD)/figures_hold.out
 	@echo "bad views detected"

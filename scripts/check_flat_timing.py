@@ -21,8 +21,10 @@ def fail(message):
     print(f"FAIL {message}")
 
 
-def read(path):
-    """The figures of one session; any line that is not understood fails."""
+def read(path, links_only=False):
+    """The figures of one session; any line that is not understood fails.
+    With links_only, the file holds corner, top, link and end lines only
+    (flow/model_timing.tcl)."""
     result = {"classes": {}, "links": {}, "endpoints": {}, "end": False}
     try:
         lines = open(path).read().splitlines()
@@ -34,6 +36,8 @@ def read(path):
         try:
             if words[0] in ("corner", "top") and len(words) == 2:
                 result[words[0]] = words[1]
+            elif links_only and words[0] != "link" and words != ["end"]:
+                raise ValueError
             elif words[0] == "bound" and len(words) == 2:
                 result["bound"] = float(words[1])
             elif words[0] == "class" and len(words) == 7 and words[2] in CHECKS:
@@ -48,13 +52,13 @@ def read(path):
                 raise ValueError
         except (ValueError, IndexError):
             fail(f"{path} line {number}: not understood: {line!r}")
-    for key in ("corner", "top", "bound"):
+    for key in ("corner", "top") if links_only else ("corner", "top", "bound"):
         if key not in result:
             fail(f"{path}: no {key} line")
             return None
     if not result["end"]:
         fail(f"{path}: ends before its last line")
-    for check in CHECKS:
+    for check in [] if links_only else CHECKS:
         if check not in result["endpoints"]:
             fail(f"{path}: no endpoint count for {check}")
     return result

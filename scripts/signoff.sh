@@ -27,6 +27,8 @@ views_lane() {
   step views_bad  make views-test
   step flat_timing     make flat-timing
   step flat_timing_bad make flat-timing-test
+  step model_timing     make model-timing
+  step model_timing_bad make model-timing-test
 }
 reports_lane() {
   step reports        make final-reports THREADS=1
