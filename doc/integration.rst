@@ -358,7 +358,15 @@ stands.
      - Timing models of the ports in functional mode at SS (0.63 V,
        100 C), TT (0.70 V, 0 C) and FF (0.77 V, 25 C), each written by a run
        of OpenROAD that reads only its corner's libraries, on the routed
-       parasitics. The models carry no derate.
+       parasitics. Each corner has a late model, ``bpm_tile_CORNER.lib``,
+       for setup, and an early one, ``bpm_tile_CORNER_early.lib``, for
+       hold. Both carry the 5% derates of the func SDC (10% on the
+       macros) in their setup and hold margins; the late model's
+       clock-to-output tables hold each output's latest derated arrival and
+       the early model's its earliest, at each load on top of the tile's own
+       port net. Read the late model with ``read_liberty -max`` (or a
+       scene's ``-liberty_max``) and the early one with ``-min``, and do
+       not derate their arcs again (``tests/flat/bpm_pair_models.sdc``).
    * - Netlist
      - Gate-level Verilog of the tile with scan chains and clock tree,
        without taps, fillers and decaps, with the ports of the RTL
@@ -368,21 +376,30 @@ stands.
      - Constraints of the tile in functional and shift mode, with the
        reference pins named (section 6) and no file sourced
 
-On the final database of run r30, the database of release 1.1, every
-view passes its check (``make views`` inside ``make signoff``): the LEF
+On the final database of run r31, the database of release 1.2 and byte for
+byte that of run r30 (release 1.1), every view passes its check (``make
+views`` inside ``make signoff``): the LEF
 has the 804 signal pins on their planned edges and layers and VDD and VSS
 on M8 and M9, the netlist has the 804 port bits of the RTL, the SDC of
 each mode has both clocks, names its 2 reference pins and sources
 nothing, and 799 ports with a budget have the arc of their budget at all
-three corners. Against the budgets, with the mean arrival of section 6
-added, the slow model leaves at least 76.3 ps on the ring inputs (at
-``ccw_in_flit[55]``), 225.5 ps on the core clock outputs (at
-``ccw_in_credit[0]``), 1,113.8 ps on the ingress inputs and 1,128.2 ps on
-``ingress_tready`` (run r25's views: 25.9 ps on the ring inputs and
-288.8 ps on the ring outputs). The models carry no derate; sign-off, with
-its 5% derate, reads +24.0 ps at ``ccw_in_flit[55]``.
+three corners, in the late and in the early model. Against the budgets,
+with the mean arrival of section 6 added, the slow late model of run r31
+leaves at least 47.4 ps on the ring inputs (at ``ccw_in_flit[55]``; sign-off
+reads +24.0 ps there), 198.9 ps on the core clock outputs (at
+``ccw_in_credit[0]``), 1,097.1 ps on the ingress inputs and 1,107.9 ps on
+``ingress_tready``. The models of releases 1.0 and 1.1 carry no derate and
+give each output its latest arrival for hold as well (run r30's slow
+model: 76.3 ps on the ring inputs, 225.5 ps on the core clock outputs):
+timed from them, the ring link hold of two stops at FF reads +68.0 ps
+against +45.8 ps flat, and ``ingress_tready``'s earliest path at FF lies
+60 ps before its arc (bpm_tile specification, section 12.13). Use the
+models of release 1.2. Timed from them, the same two stops read every ring
+link hold within 1 ps of flat timing at SS and FF and setup at most 6.2 ps
+above it (``make model-timing``, run r31).
 
-The views of run r30 were also timed flat, two instances closing one ring
+The views of run r30, the same as run r31's but for the models, were also
+timed flat, two instances closing one ring
 (``make flat-timing``, bpm_tile specification, section 12.12): hold at FF
 inside each tile read +2.5 ps against +2.4 ps alone, setup at SS +24.4 ps
 against +24.1 ps, and the ring links between the two stops +45.8 ps of
@@ -402,8 +419,9 @@ for this reason.
 11. Known weaknesses
 ====================
 
-Release 1.1 comes from run r30 (``runs/r30_release.rst``), on which the
-sign-off command passed for the sign-off and for the release bars. One of
+Release 1.2 comes from run r31 (``runs/r31_release.rst``), on which the
+sign-off command passed for the sign-off and for the release bars; its
+layout is that of release 1.1 (run r30, ``runs/r30_release.rst``). One of
 the project's own checks fails on it (the wire capacitance estimate below),
 so by the project's definition the tile is not signed off. The points
 below stand in that release.
@@ -448,8 +466,17 @@ below stand in that release.
        on these estimates; a parent that times the tile before routing
        should use the Liberty models or the SPEF.
    * - Ring link proof
-     - Progress on a four-stop ring has no result. Deadlock freedom there
-       is checked only in a reduced model (one tag, no reset skew).
+     - Progress on a four-stop ring is shown in a reduced model (one tag,
+       no reset skew). The full four-stop model has no invariant
+       violation and no stuck state in about 36.1 million states, but its
+       progress check did not end.
+   * - Timing models
+     - Their setup and hold checks are single values, timed at an ideal
+       transition on the input, and their transition tables are those of
+       ``write_timing_model``. Two stops timed from them read the ring
+       link hold within 1 ps of flat timing and setup up to 6.2 ps above
+       it at SS, where flat timing lumps the port nets' wire at the
+       driver (bpm_tile specification, section 12.13).
 
 Two mutants of the sign-off draw survive the tests. One of them, the reset
 of a FIFO synchronizer bit, changes no port for resets of at least two

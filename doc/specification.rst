@@ -2264,6 +2264,92 @@ hold at FF of +45.8 ps and ring link setup at SS of at least +715.9 ps.
 Run r30, release 1.1, read the same flat figures, with setup at SS of
 +24.4 ps flat against +24.1 ps alone.
 
+12.13 Timing models against flat timing
+---------------------------------------
+
+A parent that times the tile from its Liberty models instead of its netlist
+must find every miss that flat timing finds. ``write_timing_model`` sets
+the SDC's derates aside, and it gives each clocked output one table, the
+latest arrival of its paths, evaluating the port driver at the table's
+load alone. A parent then reads hold on a path out of the tile against the
+latest clock-to-output, without the early derate, and hold into the tile
+against a margin without the late derate on the capture clock. On run
+r30's views (release 1.1), two stops timed from the models, with the
+parent's 5% derate on the model arcs, read the ring link hold at FF
++68.0 ps, against +45.8 ps flat: 9 ps of it from the latest against the
+earliest clock-to-output of ``cw_out_flit[108]``, 13 ps from the derates of
+the capture side. ``ingress_tready`` has paths of 168 to 220 ps at FF
+without the derates, and its model gave 220 to both setup and hold.
+
+``flow/views_liberty.tcl`` therefore times every port arc of the written
+model once more in the same session, on the same database and parasitics:
+each input's setup and hold slack from an input delay of 0 at its clock,
+and each output's latest and earliest arrival at each load of its table,
+set on the port on top of its own extracted net, each without and with the
+derates of the func SDC. ``scripts/liberty_derate.py`` writes two models
+from them. Both add to each setup and hold margin the drop of the input's
+slack that the derates cause. The late model (``bpm_tile_CORNER.lib``)
+gives each clock-to-output table the latest derated arrival at each load,
+the early model (``bpm_tile_CORNER_early.lib``) the earliest. The
+transition tables stay as written. The parent reads the late model for
+setup and the early one for hold (``read_liberty -max`` and ``-min``, or a
+scene's ``-liberty_max`` and ``-liberty_min``) and derates neither
+(``tests/flat/bpm_pair_models.sdc``). The writer fails when a figure is
+missing, a table's load axis is not the one timed, or a derate moves a
+figure the wrong way; ``make views-test`` shows it on figures whose derated
+hold slack of ``cw_in_flit[0]`` lies 100 ps above the plain one.
+
+``make model-timing`` times the pair of section 12.12 from the models at SS
+and FF and holds every ring link against its flat figure. The models may
+read hold no more than 1 ps above flat and setup no more than 10 ps above,
+and neither more than 20 ps below. The setup allowance covers the flat
+timing's own approximation: it lumps the wire of both tiles' port nets at
+the driver of each link without resistance, where the models time the
+driver on its own net's RC and the receiving net as its pin capacitance.
+On ``cw_out_credit[1]`` at SS that puts flat setup 4.6 ps below at the
+port buffer and 1.8 ps at the receiving buffer, from its slower
+transition. ``make model-timing-test`` times the pair from the fast model as
+``write_timing_model`` writes it, read for setup and hold alike; its link
+hold reads 35.0 ps above flat, and the check must fail. Both run inside
+``make signoff``.
+
+.. list-table:: Ring links from the models against flat timing, run r31 (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Link check
+     - Models
+     - Flat
+     - Models less flat, worst link
+   * - Hold at FF, ``cw_in``
+     - +45.9
+     - +45.8
+     - +0.0
+   * - Hold at SS, ``cw_in``
+     - +117.1
+     - +117.4
+     - -0.3 (-1.1 at ``cw_out_credit``)
+   * - Setup at FF
+     - at least +933.2
+     - at least +931.2
+     - +2.8 (``cw_out_credit``)
+   * - Setup at SS
+     - at least +720.5
+     - at least +715.9
+     - +6.2 (``cw_out_credit``)
+   * - Hold at FF, models as written (bad case)
+     - +80.8
+     - +45.8
+     - +35.0
+
+Run r31 (release 1.2, commit ca177b2) gave these figures inside its ``make
+signoff``, on a final database byte for byte that of run r30. The models'
+input checks are scalars, timed at an ideal transition on the input, and
+their transition tables are those of ``write_timing_model``. Only the ring
+links are held against flat timing; the other ports of the models are
+checked against the func SDC's budgets by ``make views`` (bpm_tile
+integration notes, section 10).
+
 13. Protocol models
 ===================
 
@@ -2351,6 +2437,12 @@ variants are listed below, each on two threads.
    * - Grants start one clock before the skew ends
      - Error: credits are lost
      - 79
+   * - As built, four stops, answers pass two stops, reduced, with progress (``make model-ring4``, four threads)
+     - No error
+     - 3,378,459
+   * - As built, four stops, answers pass two stops, with progress (four threads)
+     - No invariant or stuck state in about 36.1 million states; progress undecided
+     - about 36.1 million
 
 On three stops the wait on the turn cannot deadlock. A stop takes the turn
 for its own answer only after forwarding a through response, and that
@@ -2369,9 +2461,15 @@ a bound reaches the same deadlock: each own answer waits for two credits,
 and the through response behind it is held for good. The injection on one
 free credit deadlocks again once requests go to any stop, while the same
 ring under the bubble rule shows no error. With its progress property the
-as-built four-stop run did not complete in ten minutes, so it has no result,
-and the requirement that every request is answered is checked on three
-stops only.
+as-built four-stop run did not complete in ten minutes in an earlier run.
+The reduced four-stop model now completes with the progress property
+(``make model-ring4``): no error in 3,378,459 states, in 21 minutes on
+four threads, most of them in Rumur's liveness pass. The full four-stop
+model (two tags, reset skew of two clocks) explored about 36.1 million
+states in 28 minutes without an invariant violation or a stuck state, and
+its liveness pass then proved about 4,100 states in 23 minutes, about one
+every 5 seconds, and was stopped, so progress on four stops is shown in
+the reduced model only, and with two tags and reset skew on three stops.
 
 The model leaves out the second direction and the choice of the shorter
 way, cycle timing (a credit returns in the step in which its flit leaves),

@@ -397,6 +397,16 @@ stage that measures them.
      - 0
      - 12,762
      - 0 (router), 0 (ECO); routing passed; deck clean in 75 of 374 windows; LVS passed
+   * - r31
+     - ca177b2
+     - ``make signoff`` from a clean clone beside the checkout, then ``signoff run --release``; late and early Liberty models with the derates, model timing against flat; release 1.2; final database byte for byte run r30's
+     - SIGNOFF PASS (29 passed), and again under the release bars; own checks 25 of 26 steps, net_rc failed
+     - +24.0
+     - 0
+     - +2.4
+     - 0
+     - 12,762
+     - 0 (router), 0 (ECO); routing passed; deck clean in 75 of 374 windows; LVS passed
 
 2. Records
 ==========
@@ -459,3 +469,8 @@ stage that measures them.
   path of each slack item, the ECO's lines, stage slack, the clock report,
   flat timing, net capacitance, net-rc-bounds, the margins table and the
   layout picture in r30_release/.
+* r31: r31_release.rst (release 1.2: ``make signoff`` from a clean clone
+  and the release bars, on run r30's layout, with the late and early
+  timing models), with the sign-off and release lines, the model writer's
+  lines, the views' Liberty checks and the model timing against flat in
+  r31_release/.

@@ -10,13 +10,13 @@ directions of the cluster ring with 144-bit flits. It is one flat block with
 nine SRAM macros, and the repository holds its RTL, testbench, protocol
 models, constraints, flow library and sign-off configuration.
 
-![Routed bpm_tile after the ECO, run r30: units in colour, macros and pin sides named](runs/r30_release/final.jpg)
+![Routed bpm_tile after the ECO, run r30 (the same layout as run r31, release 1.2): units in colour, macros and pin sides named](runs/r30_release/final.jpg)
 
 ## Status
 
-**Release 1.1 is commit cf587fd**, made by run r30 (record:
-[runs/r30_release.rst](runs/r30_release.rst)). Run r30 is `make signoff
-THREADS=14` from a clean clone of commit cf587fd beside the project's
+**Release 1.2 is commit ca177b2**, made by run r31 (record:
+[runs/r31_release.rst](runs/r31_release.rst)). Run r31 is `make signoff
+THREADS=14` from a clean clone of commit ca177b2 beside the project's
 checkout, with an empty build folder, and then, in the same clone,
 `signoff run signoff/bpm_tile.toml --release --out build/release -j 14`
 on its results. Both ended `SIGNOFF PASS bpm_tile: 29 passed; not
@@ -26,15 +26,29 @@ at FF), slew and every electrical limit, the clocks, IR drop, routing, the
 deck in its 75 of 374 windows, LVS, the function checks, the goals and the
 comparison with the recorded figures of run r24, and `make views` built
 every hand-off view from the released database and passed its checks.
-Flat timing of two stops closing one ring, from those views, passed, and
-eight further draws of the deck on the released layout passed, 275 of the
-374 windows judged in all.
+Flat timing of two stops closing one ring passed, and so did the same
+ring timed from the Liberty models against it.
 
-Release 1.0 (commit 9fb5ceb, run r25, [runs/r25_release.rst](runs/r25_release.rst))
-stands as tagged. Its views, timed flat in a parent after the release,
+Release 1.2 changes only the hand-off timing models: its layout is byte
+for byte that of release 1.1 (commit cf587fd, run r30,
+[runs/r30_release.rst](runs/r30_release.rst)), whose records hold the
+worst paths, the clock report and the layout picture for both. The models
+of releases 1.0 and 1.1 came from `write_timing_model` as it writes
+them, without the SDC's derates and with each output's latest arrival
+only, so that a parent timing two stops from them read the ring link hold
+at FF 22 ps above flat timing (+68.0 against +45.8 ps). Each corner now
+has a late model for setup and an early one for hold, both with the
+derates in their arcs, and two stops timed from them read the ring link
+hold within 1 ps of flat timing (`make model-timing`, specification
+12.13). On run r30's layout, eight further draws of the deck passed,
+275 of the 374 windows judged in all.
+
+Release 1.1 (commit cf587fd, run r30) and release 1.0 (commit 9fb5ceb,
+run r25, [runs/r25_release.rst](runs/r25_release.rst)) stand as tagged.
+The views of release 1.0, timed flat in a parent after the release,
 read hold at FF of -1.9 ps inside each tile against +3.0 ps alone, since
 each clock port's net fed two tree roots up to 120 um apart. Release 1.1
-puts one root buffer beside each clock pin ahead of both trees (flat:
+put one root buffer beside each clock pin ahead of both trees (flat:
 +2.5 ps against +2.4 ps alone), times the pair inside `make signoff`, and
 gives register clock pins that the route leaves above 54 ps at SS a
 buffer of their own in the ECO. Runs r27 and r29 failed sign-off on five
@@ -48,22 +62,23 @@ for SIGNOFF PASS and for every one of its own checks to pass, and one of
 them fails: net_rc, the first flow result, the wire-capacitance estimate
 before routing against the extraction, stays over its bars (run r30:
 placement 10.4% at the median and 30.4% at the 90th percentile, global
-route 9.6% and 31.1%, against 5% and 15%). Four different ways of closing
-it were measured on the run's own nets (`make net-rc-bounds`, runs r25
-and r30), and none meets the bars, since the
+route 9.6% and 31.1%, against 5% and 15%; run r31 read the same). Four
+different ways of closing it were measured on the run's own nets (`make
+net-rc-bounds`, runs r25 and r30), and none meets the bars, since the
 coupling capacitance to each net's routed neighbours (56.8% of the wire
 capacitance at the median in run r30) is not known before routing. The
 best global-route estimate, with a term for the other nets' guides beside
 each net, reads 6.7% and 20.9%, and even each net's exact routed lengths
 with that term give 5.2% and 16.9% (run r30; specification 12.9). The item stays in [signoff/pending](signoff/pending)
-with this figure and cause, and the release went on from run r30's
-routed database with it open. It concerns the flow's estimates only: every
+with this figure and cause, and releases 1.1 and 1.2 went on from the
+routed database of runs r30 and r31 with it open. It concerns the flow's estimates only: every
 sign-off figure rests on the extraction of the routed layout. Every other
 own check of the run passed, the stage-margin check (the second flow
 result) among them.
 
-The figures in the table come from run r30 unless a row names another
-source. Runs are recorded in [runs/runs.rst](runs/runs.rst).
+The figures in the table come from run r31, release 1.2, unless a row
+names another source; run r31 repeated run r30's layout exactly, so run
+r30's figures are its figures. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 Run r24 was the first run to end SIGNOFF PASS (record:
 [runs/r24_signoff.rst](runs/r24_signoff.rst)). It was `make signoff
@@ -124,44 +139,45 @@ netlist byte for byte in two syntheses of commit 1ed9412.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | sign-off setup +24.0 ps (ccw_in_flit[55]); flow: placement +72.8, clock stage +38.0, global route +10.1, routed -3.8, after the ECO +24.1 ps | run r30 |
-| Hold, fast corner | met | sign-off +2.4 ps at FF (pool cache entry to the write data of u_pool_ram3), +12.8 ps at TT, +17.9 ps at SS; flow: routed -33.8, after the ECO +2.4 ps; flat in a parent of two stops +2.5 ps at FF | run r30 |
-| Burst acquires a cycle | at least 1.0 | 1.000 | run r30, sign-off bench |
-| Burst releases a cycle | at least 1.0 | 1.000 | run r30, sign-off bench |
-| Acquire latency | at most 8 cycles | 6 cycles | run r30, sign-off bench |
-| Standard cells | 72,500 planned | 76,644 after synthesis, 80,839 after the ECO; the sign-off size check passed | run r30 |
-| Die area | at most 37,171 um2 | 37,170.0 um2 (219.564 x 169.29 um) | run r30, sign-off |
-| Utilization | 54% | 53.3% of the core on the routed layout (`scripts/check_floorplan.py`) | run r30 |
-| SLVT share of instances | at most 35% | 21.4% of 80,839 cells | run r30, `make vt-share` |
-| Scan | 16 chains | all 16 shift their pattern through the final netlist (15,341 flops) | run r30, `scripts/scan_shift.py` |
-| Control outputs after reset | never unknown | known from release on, four-state Icarus | run r30, `make xcheck` |
-| Coverage | 90% of lines and branches | 592 of 592 lines, 243 of 243 branches | run r30, sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | run r30, sign-off mutants |
-| Ring port registers against the mean | within 58.1 ps | 25.8 ps at SS over all port registers (sign-off clocks); ring registers 21.3 ps at SS, 13.2 ps at FF (own clock report of the final database) | run r30 |
-| Clock slew | 60 ps | 45.8 ps at TT (sign-off clocks), 49.8 ps at SS and 45.3 ps at FF (own clock report of the final database) | run r30 |
-| Slew | 0.32 ns | met at every corner (electrical 13 of 13, worst 0.285 ns at SS); flow: 119 violations on the routed database, 0 after the ECO; slew-margin check 1.766 at p99, asking 43.4% against 46% | run r30, sign-off electrical |
-| Net capacitance, estimate against extracted | 5% at the median, 15% at the 90th percentile | placement 10.4% and 30.4%, global route 9.6% and 31.1% over 14,770 nets (open) | run r30, `make net-rc` |
-| Stage margins | sign-off no worse than each stage less its margin | held at every stage for setup and hold (setup: placement lost 48.8 ps against 70, the clock stage 14.0 against 80, global route gained 13.9 against 30 allowed) | run r30, `make check-margins` |
-| Detailed route | no violation | full route 0 (56 min 51 s on 14 threads; iteration 0 22,569); the ECO's routes 0, and its rule check 0 markers on its nets after two further rounds | run r30 |
-| DRC, LVS, routing | clean | routing passed, LVS passed, the deck found nothing in its 75 of 374 windows, in the sign-off and again in the release run; with eight further draws on the same layout (seeds 1 to 8, each passing) it covered 275 of 374 windows, all clean | run r30 |
-| Power, workload at TT | reported | 70.34 mW (estimate: typical-only SRAM views; 58.17 mW in the SRAMs) | run r30, sign-off power |
-| IR drop | at most 3% | 1.68% (11.8 mV) (estimate, from the SRAM powers) | run r30, sign-off ir |
-| Antennas | none | the kit has no antenna rules (sign-off N/A) | run r30 |
-| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built from the released database and checked: 804 LEF pins on their edges, 804 netlist port bits as in the RTL, 799 ports with their budget's arc at each corner, no outside path in the SDC | run r30, `make views` |
-| Flat timing in a parent | not asked; integration | two stops closing one ring, from the views: hold at FF +2.5 ps flat against +2.4 ps alone, ring links +45.8 ps of hold at FF and at least +715.9 ps of setup at SS | run r30, `make flat-timing` |
-| Release bars | `signoff run --release` passes | SIGNOFF PASS, 29 passed | run r30 |
+| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | sign-off setup +24.0 ps (ccw_in_flit[55]); flow: placement +72.8, clock stage +38.0, global route +10.1, routed -3.8, after the ECO +24.1 ps | run r31 |
+| Hold, fast corner | met | sign-off +2.4 ps at FF (pool cache entry to the write data of u_pool_ram3), +12.8 ps at TT, +17.9 ps at SS; flow: routed -33.8, after the ECO +2.4 ps; flat in a parent of two stops +2.5 ps at FF | run r31 |
+| Burst acquires a cycle | at least 1.0 | 1.000 | run r31, sign-off bench |
+| Burst releases a cycle | at least 1.0 | 1.000 | run r31, sign-off bench |
+| Acquire latency | at most 8 cycles | 6 cycles | run r31, sign-off bench |
+| Standard cells | 72,500 planned | 76,644 after synthesis, 80,839 after the ECO; the sign-off size check passed | run r31 |
+| Die area | at most 37,171 um2 | 37,170.0 um2 (219.564 x 169.29 um) | run r31, sign-off |
+| Utilization | 54% | 53.3% of the core on the routed layout (`scripts/check_floorplan.py`) | run r31 |
+| SLVT share of instances | at most 35% | 21.4% of 80,839 cells | run r31, `make vt-share` |
+| Scan | 16 chains | all 16 shift their pattern through the final netlist (15,341 flops) | run r31, `scripts/scan_shift.py` |
+| Control outputs after reset | never unknown | known from release on, four-state Icarus | run r31, `make xcheck` |
+| Coverage | 90% of lines and branches | 592 of 592 lines, 243 of 243 branches | run r31, sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | run r31, sign-off mutants |
+| Ring port registers against the mean | within 58.1 ps | 25.8 ps at SS over all port registers (sign-off clocks); ring registers 21.3 ps at SS, 13.2 ps at FF (own clock report of the final database) | run r31 |
+| Clock slew | 60 ps | 45.8 ps at TT (sign-off clocks), 49.8 ps at SS and 45.3 ps at FF (own clock report of the final database) | run r31 |
+| Slew | 0.32 ns | met at every corner (electrical 13 of 13, worst 0.285 ns at SS); flow: 119 violations on the routed database, 0 after the ECO; slew-margin check 1.766 at p99, asking 43.4% against 46% | run r31, sign-off electrical |
+| Net capacitance, estimate against extracted | 5% at the median, 15% at the 90th percentile | placement 10.4% and 30.4%, global route 9.6% and 31.1% over 14,770 nets (open) | run r31, `make net-rc` |
+| Stage margins | sign-off no worse than each stage less its margin | held at every stage for setup and hold (setup: placement lost 48.8 ps against 70, the clock stage 14.0 against 80, global route gained 13.9 against 30 allowed) | run r31, `make check-margins` |
+| Detailed route | no violation | full route 0 (57 min 06 s on 14 threads; iteration 0 22,569, as in run r30); the ECO's routes 0, and its rule check 0 markers on its nets after two further rounds | run r31 |
+| DRC, LVS, routing | clean | routing passed, LVS passed, the deck found nothing in its 75 of 374 windows, in the sign-off and again in the release run; with eight further draws on the same layout in run r30 (seeds 1 to 8, each passing) it covered 275 of 374 windows, all clean | runs r31 and r30 |
+| Power, workload at TT | reported | 70.34 mW (estimate: typical-only SRAM views; 58.17 mW in the SRAMs) | run r31, sign-off power |
+| IR drop | at most 3% | 1.68% (11.8 mV) (estimate, from the SRAM powers) | run r31, sign-off ir |
+| Antennas | none | the kit has no antenna rules (sign-off N/A) | run r31 |
+| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built from the released database and checked: 804 LEF pins on their edges, 804 netlist port bits as in the RTL, a late and an early Liberty model at each corner with 799 ports carrying their budget's arc (slow late model: 47.4 ps left on the ring inputs), no outside path in the SDC | run r31, `make views` |
+| Flat timing in a parent | not asked; integration | two stops closing one ring, from the views: hold at FF +2.5 ps flat against +2.4 ps alone, ring links +45.8 ps of hold at FF and at least +715.9 ps of setup at SS | run r31, `make flat-timing` |
+| Timing models against flat | not asked; integration | the same two stops timed from the late and early models: ring link hold at most 0.0 ps above flat at FF and 0.3 ps below it or more at SS, setup at most 2.8 ps above at FF and 6.2 ps at SS (allowed: 1 ps for hold, 10 ps for setup); the models as `write_timing_model` writes them read hold 35.0 ps above flat and fail | run r31, `make model-timing` |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS, 29 passed | run r31 |
 
-Closed in run r30: setup and hold at every corner in both modes, slew
+Closed in run r31, as in run r30: setup and hold at every corner in both modes, slew
 and the other electrical limits, the clocks (slew and port register
 spread), IR drop, routing, the deck's windows, LVS, gate-level simulation,
 the function checks, equivalence, the throughput and latency goals, scan,
 the SLVT share, the size, the stage margins, the slew-margin check, flat
-timing in a parent, the lock comparison, the record comparison, the
-hand-off views, the sign-off and the release bars, from one `make
-signoff` of a clean clone through the ECO without a rerun. Open: the net
-capacitance bars (net_rc), a measure of the flow's estimates before
-routing, with which release 1.1 was made, so the tile is not signed off
-by the project's definition.
+timing in a parent, the timing models against flat timing, the lock
+comparison, the record comparison, the hand-off views, the sign-off and
+the release bars, from one `make signoff` of a clean clone through the
+ECO without a rerun. Open: the net capacitance bars (net_rc), a measure of
+the flow's estimates before routing, with which releases 1.1 and 1.2 were
+made, so the tile is not signed off by the project's definition.
 
 ## Known weaknesses
 
@@ -188,9 +204,18 @@ by the project's definition.
 - The response queue takes at most one dequeue or configuration response a
   cycle, which holds because dispatch issues no dequeue while the
   configuration registers are busy. The config run covers it.
-- The ring link model has no result for the progress property on four
-  stops; deadlock freedom there is checked only in a reduced model (one
-  tag, no reset skew).
+- The ring link model shows progress on four stops only in a reduced model
+  (one tag, no reset skew; `make model-ring4`, 3,378,459 states, no
+  error). The full four-stop model explored about 36.1 million states
+  without an invariant violation or a stuck state in 28 minutes, but its
+  liveness pass proved about one state every 5 seconds and was stopped
+  after 23 minutes, so it has no progress result.
+- The Liberty models' setup and hold checks are single values timed at an
+  ideal transition on the input, and their transition tables are those of
+  `write_timing_model`. Against flat timing of two stops they read the
+  ring link hold within 1 ps and setup up to 6.2 ps above at SS (run r31),
+  where flat timing lumps the port nets' wire at the driver; the other
+  ports are held against their budgets only.
 - The clock stage's repair_design does not build the scan enable tree, even
   with fresh estimates; route_pre.tcl builds it before global route. The
   cause is not known.
@@ -310,15 +335,17 @@ Other targets:
 | `make place` | synthesis, floorplan and placement under `build/flow/` |
 | `make place-reports` | worst paths, densities and the layout picture at placement |
 | `make model` | both Murphi models, outside CI |
+| `make model-ring4` | the ring link model on four stops, reduced, with its progress property (21 minutes on four threads), outside CI |
 | `make bench`, `make mutants`, `make coverage` | single sign-off checks |
 | `make early` | early sign-off on the placed database |
 | `make clock`, `make grt`, `make route`, `make final`, `make gds` | the later stages, each from the database of the one before |
-| `make views` | hand-off views in `build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes with fixed reference pins |
+| `make views` | hand-off views in `build/views/`: GDS, abstract LEF, a late and an early Liberty model at SS, TT and FF with the SDC's derates, netlist, SPEF, SDC of both modes with fixed reference pins |
 | `make signoff` | the layout to GDS, then side by side: the views, the project's own checks on the final layout with the stage reports and the routed picture, and every group of `signoff run signoff/bpm_tile.toml` |
 | `make eco` | timing ECO on the routed database (`flow/eco.tcl`): hold-cell trim, design, setup and hold repair on extracted wires, a route of the changed nets alone, and the router's rule check in windows round each route with up to three further rounds; `make signoff` runs it between the route and the final stage |
 | `make final-reports`, `make final-picture` | slack of each stage at both corners and the final layout's picture |
 | `make net-rc`, `make net-rc-test` | placement and global-route estimates of net capacitance against the extraction, judged against their bars, and the bad case; `make layer-rc-table LAYER_RC_RUN=NAME` fits `flow/layer_rc_table.tcl` from the same tables; `make net-rc-bounds` fits tables by direction and by layer on the run's own nets, with and without a term for the other nets' global-route guides beside each net, and gives the bound that the routed lengths set (specification 12.9), and judges nothing |
 | `make flat-timing`, `make flat-timing-test` | two stops closing one ring (`tests/flat/bpm_pair.v`), timed flat in OpenSTA at SS and FF from the views, each tile's paths against the tile alone and the ring links between them; the test target shows it failing on 300 ps of clock skew between the stops (`tests/cases/flat_skew_bad.sdc`) |
+| `make model-timing`, `make model-timing-test` | the same two stops timed from the late and early Liberty models at SS and FF, each ring link held against its flat figure (specification 12.13); the test target shows it failing on the fast model as `write_timing_model` writes it |
 | `make check-platform` | the run-time platform against the installed kit: only the M7 top signal layer and the added don't-use cells may differ; `check-platform-test` shows it failing on `tests/cases/platform_bad.sh` |
 | `make scan-shift`, `make xcheck`, `make vt-share` | the project's own checks: scan shift through every chain on the placed netlist, four-state reset simulation, SLVT share; each has a `-test` target that shows it fails on its bad case in `tests/cases/` |
 
