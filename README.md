@@ -303,7 +303,8 @@ The project needs these tools, all on the machine's path:
 - `signoff`, the machine's sign-off command, which judges every result;
   only `SIGNOFF PASS` is signed off.
 - OpenROAD-flow-scripts in `$FLOW_HOME`, with Yosys (read_slang built in),
-  OpenROAD and KLayout.
+  OpenROAD and KLayout, and OpenSTA (`sta`) for `make flat-timing` and
+  `make model-timing`.
 - Verilator 5 for the testbench (sign-off builds it), and Icarus Verilog
   for the scan shift and four-state reset simulations.
 - Rumur, from Debian's `rumur` package, for `make model`.
@@ -322,8 +323,8 @@ targets), the floorplan check against a bad floorplan, and early sign-off on
 the placed database, the platform check, and the four-state reset and SLVT
 share checks, each own check with its bad case, and the ECO's reading of
 the router's rule check on known and broken reports (`make eco-check-test`).
-A clean clone of commit 279d76b passed `.ci/run` (11 passed, 0 failed) in
-16 minutes on 15 cores, with a fresh HOME and an empty build folder.
+A clean clone of commit 3e1c704 passed `.ci/run` (11 passed, 0 failed) in
+13 minutes on 15 cores, with a fresh HOME and an empty build folder.
 The four-state check rewrites two RTL
 constructs that Icarus 13 cannot read (a named assignment pattern and one
 indexed loop) in run-time copies, without changing what they do.
