@@ -2294,7 +2294,11 @@ the early model (``bpm_tile_CORNER_early.lib``) the earliest. The
 transition tables stay as written. The parent reads the late model for
 setup and the early one for hold (``read_liberty -max`` and ``-min``, or a
 scene's ``-liberty_max`` and ``-liberty_min``) and derates neither
-(``tests/flat/bpm_pair_models.sdc``). The writer fails when a figure is
+(``tests/flat/bpm_pair_models.sdc``). Both ways were tried on run r31's fast
+models: one OpenSTA session by hand with ``define_scene -liberty_min
+-liberty_max`` read the ``cw_in`` link of the first stop at +45.85 ps of
+hold and +945.15 ps of setup, as ``make model-timing`` does with
+``read_liberty -min`` and ``-max``. The writer fails when a figure is
 missing, a table's load axis is not the one timed, or a derate moves a
 figure the wrong way; ``make views-test`` shows it on figures whose derated
 hold slack of ``cw_in_flit[0]`` lies 100 ps above the plain one.
