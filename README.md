@@ -48,7 +48,7 @@ run r25, [runs/r25_release.rst](runs/r25_release.rst)) stand as tagged.
 The views of release 1.0, timed flat in a parent after the release,
 read hold at FF of -1.9 ps inside each tile against +3.0 ps alone, since
 each clock port's net fed two tree roots up to 120 um apart. Release 1.1
-put one root buffer beside each clock pin ahead of both trees (flat:
+puts one root buffer beside each clock pin ahead of both trees (flat:
 +2.5 ps against +2.4 ps alone), times the pair inside `make signoff`, and
 gives register clock pins that the route leaves above 54 ps at SS a
 buffer of their own in the ECO. Runs r27 and r29 failed sign-off on five
