@@ -34,9 +34,14 @@ module ingress_fifo (
 
   // --------------------------------------------------------------- resets
   // Either reset input clears both sides, so the pointers restart together.
+  // The stream's own reset alone also clears stream_rst_n, which keeps
+  // ingress_tready low from the moment ingress_rst_n falls; a core reset
+  // alone reaches the port only through tready_register, at an ingress
+  // clock edge.
   logic fifo_rst_n;
   logic write_rst_n;
   logic read_rst_n;
+  logic stream_rst_n;
   logic write_rst;
   logic read_rst;
 
@@ -46,6 +51,12 @@ module ingress_fifo (
     .clk        (ingress_clk),
     .arst_n     (fifo_rst_n),
     .rst_n_sync (write_rst_n)
+  );
+
+  bpm_reset_sync u_stream_reset_sync (
+    .clk        (ingress_clk),
+    .arst_n     (ingress_rst_n),
+    .rst_n_sync (stream_rst_n)
   );
 
   bpm_reset_sync u_read_reset_sync (
@@ -146,9 +157,12 @@ module ingress_fifo (
     end
   end
 
-  // The reset synchronizer clears at once, so ready falls as a reset asserts
-  // and no beat is taken at the first edge of the reset.
-  assign ingress_tready = tready_register & write_rst_n;
+  // tready_register is cleared at the first ingress clock edge of any
+  // reset. stream_rst_n, cleared at once by ingress_rst_n only, holds the
+  // port low from that reset's assertion and from power-up until the
+  // register is known. A beat taken at the first edge of a core reset is
+  // discarded, since beat_ready and beat_valid clear at that edge.
+  assign ingress_tready = tready_register & stream_rst_n;
 
   // ------------------------------------------------------- register files
   logic                    read_enable;

@@ -329,27 +329,43 @@ module ring_direction
 
   // ------------------------------------------------------- output arbiter
   // Round robin over three sources. The first source from the turn that
-  // holds a flit keeps the turn until it sends. While it lacks credits,
-  // the next source from the turn that can send goes instead, so one class
-  // never waits for the other's credits. The one exception is inside the
-  // response class: while an own flit waits for its two credits, through
-  // responses are held so that the credits gather, but only for HOLD_LIMIT
-  // cycles in a row; then one through response passes ahead of the other
-  // sources.
-  localparam int HOLD_LIMIT = 8;
+  // holds a flit is the picked source. It sends when it has its credits,
+  // and the turn moves to the source after it. While it lacks credits it
+  // keeps the turn, and the other sources that have a flit and its credits
+  // send in a round robin of their own (pass_turn), so that one class never
+  // waits for the other's credits and no source that passes is starved.
+  //
+  // Inside the response class the own flit needs two credits, so through
+  // responses that took each credit as it returned would starve it. While
+  // the own flit waits for its credits, as the picked source or as the next
+  // source of the pass round robin, through responses are therefore held
+  // so that the credits gather. The hold is bounded, or a ring whose every
+  // stop held for its own flit could stop for good: after hold_limit held
+  // cycles one through response is sent ahead of every other source. The
+  // limit starts at HOLD_FIRST cycles and doubles after each such pass, up
+  // to 2**(HOLD_BITS - 1), so the hold outlasts any spacing of the credits
+  // up to that length. The count and the limit restart when the own flit is
+  // sent.
+  localparam int HOLD_FIRST = 8;
+  localparam int HOLD_BITS  = 16;
 
-  logic [2:0] source_valid;
-  logic [2:0] source_credit;
-  logic [2:0] source_ready;
-  logic [2:0] pick;
-  logic [2:0] turn;
-  logic [2:0] rotate_grant;
-  logic       pick_waits;
-  logic       own_short;
-  logic       hold_through;
-  logic       through_due;
-  logic       through_held;
-  logic [3:0] hold_count;
+  logic [2:0]           source_valid;
+  logic [2:0]           source_credit;
+  logic [2:0]           source_ready;
+  logic [2:0]           pick;
+  logic [2:0]           turn;
+  logic [2:0]           pass_turn;
+  logic [2:0]           turn_grant;
+  logic [2:0]           pass_grant;
+  logic                 pick_waits;
+  logic                 own_waits;
+  logic                 hold_due;
+  logic                 hold_through;
+  logic                 through_due;
+  logic                 through_held;
+  logic                 through_forced;
+  logic [HOLD_BITS-1:0] hold_count;
+  logic [HOLD_BITS-1:0] hold_limit;
 
   assign source_valid[SOURCE_REQUEST]   = head_valid[0] & head_action[0][ACTION_THROUGH];
   assign source_valid[SOURCE_RESPONSE]  = head_valid[1] & head_action[1][ACTION_THROUGH];
@@ -368,52 +384,75 @@ module ring_direction
     end
   end
 
+  // hold_count counts up from zero, so it first meets the one-hot limit
+  // when it equals it.
   assign pick_waits   = (pick & ~source_credit) != '0;
-  assign own_short    = pick[SOURCE_OWN] & ~source_credit[SOURCE_OWN];
-  assign hold_through = own_short & (hold_count != 4'(HOLD_LIMIT));
-  assign through_due  = own_short & (hold_count == 4'(HOLD_LIMIT));
+  assign own_waits    = source_valid[SOURCE_OWN] & ~source_credit[SOURCE_OWN] & pick_waits
+                      & (pick[SOURCE_OWN] | pass_turn[SOURCE_OWN]);
+  assign hold_due     = (hold_count & hold_limit) != '0;
+  assign hold_through = own_waits & ~hold_due;
+  assign through_due  = own_waits & hold_due;
 
   assign source_ready[SOURCE_REQUEST]  = source_valid[SOURCE_REQUEST] & source_credit[SOURCE_REQUEST];
   assign source_ready[SOURCE_RESPONSE] = source_valid[SOURCE_RESPONSE] & source_credit[SOURCE_RESPONSE]
                                        & ~hold_through;
   assign source_ready[SOURCE_OWN]      = source_valid[SOURCE_OWN] & source_credit[SOURCE_OWN];
 
+  // The first ready source from the turn is the picked source whenever that
+  // one has its credits; while it waits, the first ready source from
+  // pass_turn sends.
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      rotate_grant[s] = source_ready[s] & (turn[s]
-                                         | (turn[(s + 2) % 3] & ~source_ready[(s + 2) % 3])
-                                         | (turn[(s + 1) % 3] & ~source_ready[(s + 1) % 3]
-                                                              & ~source_ready[(s + 2) % 3]));
+      turn_grant[s] = source_ready[s] & (turn[s]
+                                       | (turn[(s + 2) % 3] & ~source_ready[(s + 2) % 3])
+                                       | (turn[(s + 1) % 3] & ~source_ready[(s + 1) % 3]
+                                                            & ~source_ready[(s + 2) % 3]));
+      pass_grant[s] = source_ready[s] & (pass_turn[s]
+                                       | (pass_turn[(s + 2) % 3] & ~source_ready[(s + 2) % 3])
+                                       | (pass_turn[(s + 1) % 3] & ~source_ready[(s + 1) % 3]
+                                                                 & ~source_ready[(s + 2) % 3]));
     end
   end
 
-  assign grant = (through_due & source_ready[SOURCE_RESPONSE]) ? 3'b010 : rotate_grant;
+  assign through_forced = through_due & source_ready[SOURCE_RESPONSE];
+  assign grant          = through_forced ? 3'b010 : (pick_waits ? pass_grant : turn_grant);
 
   assign head_sent    = grant[SOURCE_RESPONSE:SOURCE_REQUEST];
   assign inject_ready = grant[SOURCE_OWN];
 
-  // A source that waits for credits keeps the turn while others pass.
+  // A source that waits for credits keeps the turn while others pass. Each
+  // grant moves pass_turn to the source after the one granted.
   always_ff @(posedge clk) begin
     if (rst) begin
-      turn <= 3'b001;
-    end else if (pick_waits) begin
-      turn <= pick;
-    end else if (grant != '0) begin
-      turn <= {grant[1:0], grant[2]};
+      turn      <= 3'b001;
+      pass_turn <= 3'b001;
+    end else begin
+      if (pick_waits) begin
+        turn <= pick;
+      end else if (grant != '0) begin
+        turn <= {grant[1:0], grant[2]};
+      end
+      if (grant != '0) begin
+        pass_turn <= {grant[1:0], grant[2]};
+      end
     end
   end
 
-  // Cycles in a row in which a through response that could have been sent
-  // was held for an own flit.
+  // Cycles in which a through response that had its credit was held for
+  // the own flit.
   assign through_held = hold_through & source_valid[SOURCE_RESPONSE] & source_credit[SOURCE_RESPONSE];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || grant[SOURCE_OWN]) begin
       hold_count <= '0;
-    end else if (grant[SOURCE_OWN] || grant[SOURCE_RESPONSE]) begin
+      hold_limit <= HOLD_BITS'(HOLD_FIRST);
+    end else if (through_forced) begin
       hold_count <= '0;
+      if (!hold_limit[HOLD_BITS-1]) begin
+        hold_limit <= hold_limit << 1;
+      end
     end else if (through_held) begin
-      hold_count <= hold_count + 4'd1;
+      hold_count <= hold_count + HOLD_BITS'(1);
     end
   end
 
