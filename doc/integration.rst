@@ -23,7 +23,9 @@ Chip signals are not routed over the tile.
 =========
 
 The chip supplies the two clocks below. The tile divides no clock, and
-``core_clk`` must run for the ingress side to leave reset.
+``core_clk`` must run for the ingress side to leave reset. ``ingress_clk``
+may stop and restart between beats while ``core_clk`` runs. A reset needs
+both clocks running (bpm_tile interface, section 6).
 
 .. list-table:: Clocks to supply
    :header-rows: 1
@@ -97,9 +99,12 @@ following.
 
 1. It keeps the bubble rule. It forwards a through flit when it holds one
    credit of the class and injects a flit of its own only when it holds two.
-   It never holds a flit of one class for the credits of the other, and it
+   It never holds a flit of one class for the credits of the other. It
    holds through flits for a flit of its own only for a bounded number of
-   cycles (bpm_tile interface, section 2.3).
+   cycles at a time, and then lets one pass. The tile holds for 8 cycles
+   first and doubles each further hold for the same flit, up to 32,768
+   cycles, so that its own response leaves however the neighbour spaces
+   its credits within that bound (bpm_tile interface, section 2.3).
 2. Credits are granted by the receiver, one pulse on the credit wire of the
    class for each flit that leaves the input buffer (bpm_tile interface,
    section 2.2). Senders reset their credit counts to zero.
@@ -194,9 +199,16 @@ clock. The hand-off SDC names its clock pin as the reference pin of every
 port delay. The port registers lie within 25.8 ps of that mean at the
 slow corner (run r30, sign-off's clock check), the ring port registers
 alone within 21.3 ps at SS and 13.2 ps at FF (run r30, the project's clock
-report of the final database, ``make clock-reports``). The reset inputs carry no budget. Their
-assertion is held inside the tile to 1,160 ps, and their release is
-synchronized.
+report of the final database, ``make clock-reports``).
+
+The reset inputs carry no budget. The func constraints hold the wire from
+each reset input to the clear pins of its reset synchronizers to 1,160 ps.
+The timer has no arc through a clear pin, so this bounds no path beyond
+those pins. The release of each reset is synchronized. Every output but
+``ingress_tready`` changes only at an edge of its clock. ``ingress_tready``
+also falls at once when ``ingress_rst_n`` asserts, through that reset's
+own synchronizer and one AND gate, a fall that the constraints do not
+time. A core reset alone takes it low at the next ``ingress_clk`` edge.
 
 The Liberty models count from the clock pin of the tile, so the mean
 arrival must be added to a port's model values before they are held

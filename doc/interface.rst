@@ -5,9 +5,10 @@ bpm_tile interface
 1. Ports
 ========
 
-All ports are listed below. Every output is driven from a register through at
-most one buffer, and every input is captured by a register behind at most one
-buffer. Clock domains are core (``core_clk``) and ingress (``ingress_clk``).
+All ports are listed below. Every output but ``ingress_tready`` is driven
+from a register through at most one buffer, and every input is captured by
+a register behind at most one buffer. ``ingress_tready`` is the AND of two
+registers of ``ingress_clk`` (section 6). Clock domains are core (``core_clk``) and ingress (``ingress_clk``).
 
 .. list-table:: Ports
    :header-rows: 1
@@ -87,7 +88,7 @@ buffer. Clock domains are core (``core_clk``) and ingress (``ingress_clk``).
      - out
      - 1
      - ingress
-     - AXI4-Stream ready, from a register
+     - AXI4-Stream ready, from two registers through an AND gate
    * - ingress_tdata
      - in
      - 128
@@ -220,7 +221,8 @@ presented after the nineteenth ``core_clk`` edge after ``core_rst_n`` rises
 register), so a neighbour whose own reset ends up to 16 cycles later still
 counts every grant. It grants no credit while in reset. Afterwards it returns one credit each time a flit of that class leaves
 its input buffer, whether forwarded, ejected or dropped. A neighbour sends a
-flit only while it holds a credit of the flit's class.
+flit only while it holds a credit of the flit's class. A neighbour may send
+a flit on a credit from the cycle in which the pulse is presented.
 
 On the output side the tile counts the credits that arrive on
 ``cw_out_credit`` and ``ccw_out_credit``, starting from zero at reset. It
@@ -236,17 +238,25 @@ cannot move.
 Each output register takes one flit a cycle from three sources, in
 round-robin order: through requests, through responses and the tile's own
 responses. A source without a flit is skipped. A source that has a flit but
-lacks the credits it needs keeps the turn until it sends, and meanwhile the
-next source in turn order that has a flit and its credits is sent, so one
-class never waits for the other's credits. Within the response class, while
+lacks the credits it needs keeps the turn until it sends. Meanwhile the
+other sources that have a flit and their credits are sent in a round robin
+of their own, so one class never waits for the other's credits and neither
+of the passing sources starves the other. Within the response class, while
 the tile's own response waits for its two credits, through responses are
-held for exactly eight cycles in which they could have been sent; then one
-through response is sent ahead of the other sources. A through response
-that meets such a wait with its credit at hand therefore leaves on the
-tenth edge after it is sampled, in place of the second. Neither injection nor
-through traffic can therefore starve the other, and no set of stops keeping
-these rules can hold each other's responses for good. A through flit that meets no contention goes from the input
-register to the output register in one cycle: a flit sampled on
+held so that the credits gather. After a hold of eight cycles in which a
+through response could have been sent, one through response is sent ahead
+of the other sources, and each further hold for the same own response is
+twice as long as the one before, up to 32,768 cycles. A through response
+that meets the start of such a wait with its credit at hand therefore
+leaves on the tenth edge after it is sampled, in place of the second. Once
+a hold outlasts the spacing of the returning credits, the own response
+leaves, so its wait is bounded for any credit spacing up to 32,768 cycles.
+Neither injection nor through traffic can therefore starve the
+other, and no set of stops keeping these rules can hold each other's
+responses for good.
+
+A through flit that meets no contention goes from the input register to the
+output register in one cycle: a flit sampled on
 ``cw_in_flit`` at edge *n* is presented on ``cw_out_flit`` after edge
 *n* + 1, and the next stop samples it at edge *n* + 2. Through latency is
 therefore two cycles per stop.
@@ -327,7 +337,9 @@ Each pool is a last-in first-out stack. An acquire returns the handle of the
 latest release to that pool that has not been taken yet. The tile takes
 requests from the two directions and the front end in an order of its own
 choosing, so the stack order holds exactly only between requests whose order
-is fixed (one direction, one after another). The free count of a pool is the
+is fixed (one type from one direction, one after another). An acquire may
+pass releases of its own direction that still wait in the tile, and a
+release may pass acquires. The free count of a pool is the
 number of handles it holds, and it is read at POOL_FREE_COUNT. The tile never
 checks a handle's value, so a handle released twice is held twice.
 
@@ -336,7 +348,9 @@ and never later than eight. The stages are the input register, the eject
 queue, the pool request register, the pool update (P1), the response register
 and the output register: an acquire sampled on an input port at edge *n* is
 presented on an output port after edge *n* + 5, and the neighbour samples
-the response at edge *n* + 6. The tile sustains one acquire and one release a
+the response at edge *n* + 6. An uncontended release sampled at edge *n*
+is applied at edge *n* + 3, through the same stages as an acquire, so an
+uncontended acquire sampled after edge *n* receives its handle. The tile sustains one acquire and one release a
 cycle over a burst in which every pool starts half full and requests go to
 pools drawn at random.
 
@@ -363,7 +377,7 @@ Registers are 32 bits wide and addressed by word. Addresses with bits
 [15:12] set, and addresses not in the map, are answered with address error 1
 and data 0, and nothing is written. A write to a read-only register is
 ignored, except that a write of any value clears a counter. The response to
-a write returns the data written. Counters are 16 bits wide, saturate at
+a write to a mapped address returns the request's data word unchanged. Counters are 16 bits wide, saturate at
 0xFFFF and read in bits [15:0].
 
 .. list-table:: Configuration map
@@ -427,6 +441,7 @@ a write returns the data written. Counters are 16 bits wide, saturate at
      - RO
      - [6:0] descriptors held in portal queue c
 
+Bits that the map does not list read as 0, and writes to them are ignored.
 ``status_error`` is the OR of ERROR_STATUS bits 0 to 4. Bits 0 to 2 and 4
 are sticky and cleared by writing 1. Bit 3 follows the straps.
 
@@ -513,7 +528,11 @@ cleared by the clock edges that fall inside the reset.
 Either reset resets both sides of the FIFO at once, and each side leaves
 reset in its own clock. ``ingress_tready`` stays low until both sides are out
 of reset, so the pointers always restart together. No descriptor is enqueued
-half written.
+half written. While ``ingress_rst_n`` is high, ``ingress_tready`` changes
+only at a rising edge of ``ingress_clk``, and a core reset alone takes it
+low at the first such edge. It is low from power-up and falls at once when
+``ingress_rst_n`` asserts, the only reset of the stream that may assert
+asynchronously.
 
 .. list-table:: First transfer after a reset ends
    :header-rows: 1
@@ -522,7 +541,7 @@ half written.
    * - Port
      - First accepted transfer
    * - cw_in, ccw_in
-     - In the cycle after the neighbour receives its first credit pulse
+     - From the cycle in which the tile presents its first credit pulse
    * - ingress_t*
      - In the first ``ingress_clk`` cycle with ``ingress_tready`` high, which comes within eight ingress cycles after both resets have ended (with ``core_clk`` running)
    * - cw_out, ccw_out

@@ -243,26 +243,47 @@ the tile's own responses (bpm_tile interface, section 2.3). The arbiter keeps
 a one-hot turn. The first source from the turn that holds a flit is the
 picked source. When it has the credits of section 2.2 it sends, and the turn
 moves to the source after it. When it lacks them, the turn moves to it and
-stays there until it sends, and in the meantime the first source from the
-turn that holds a flit and its credits sends instead.
+stays there until it sends. In the meantime the other sources that hold a
+flit and their credits send in a round robin of their own, kept by a second
+one-hot pointer, the pass turn. Every grant moves the pass turn to the
+source after the one granted, and the first ready source from the pass turn
+sends.
 
-One class therefore never waits for the credits of the other. A ring whose
-every stop held its output for a picked source without credits could stop
-for good: with each response buffer holding four flits that travel on and
-one free slot, every stop would wait for two credits to inject its own
-response, and the through responses, which need one, would wait behind it.
-The same rule would let a through request without credits hold back the
-responses that free the request class.
+One class therefore never waits for the credits of the other, and a source
+that passes a waiting one is not starved by the third. A ring whose every
+stop held its output for a picked source without credits could stop for
+good: with each response buffer holding four flits that travel on and one
+free slot, every stop would wait for two credits to inject its own response,
+and the through responses, which need one, would wait behind it. The same
+rule would let a through request without credits hold back the responses
+that free the request class.
 
 Inside the response class, an own response that waits for its two credits
-would be starved if through responses took each credit as it returned. While
-the own response is the picked source and lacks its credits, through
-responses are therefore held, so that the credits gather. A counter of the
-cycles in which a through response was held in that way, cleared whenever a
-response of either source is sent, bounds the hold. When it reaches eight, the
-next through response that has its credit is sent ahead of every other
-source, the counter is cleared, and the own response keeps the turn. Through
+would be starved if through responses took each credit as it returned. The
+own response waits when it holds a flit without its two credits and is
+either the picked source, or the next source of the pass turn while the
+picked source lacks credits. While it waits, through responses are held, so
+that the credits gather. A cycle in which a through response with its
+credit is held counts as a held cycle. When the held cycles reach the hold
+limit, the next through response that has its credit is sent ahead of every
+other source, the count is cleared and the limit doubles. The limit starts
+at 8 and rises to 16, 32 and so on up to 32,768, where it stays. The count
+and the limit return to 0 and 8 when the own response is sent. Through
 requests are never held for an own response.
+
+The hold must end, or the ring of the second paragraph would stop. It must
+also grow, because no fixed limit can tell a neighbour that returns its
+credits slowly from a ring that waits on every stop: with a fixed limit of
+eight, credits that return nine cycles apart each went to a through
+response. Once the limit exceeds the spacing of the returning credits, the
+second credit arrives within one hold and the own response leaves. With
+credits returned at most *g* cycles apart, for any *g* up to 32,768, at
+most log2(*g* / 8) + 1 through responses pass the waiting own response,
+and it leaves in the first hold longer than *g*. A neighbour that never lets the
+tile hold two response credits lets through responses pass one a hold, so
+that they move ever more slowly while the own response waits. The ring
+link model of section 13.1 shows that the rule neither deadlocks nor keeps
+an own response waiting for good.
 
 .. list-table:: Output arbitration
    :header-rows: 1
@@ -271,15 +292,19 @@ requests are never held for an own response.
    * - Picked source
      - Sent in the cycle
    * - Has its credits
-     - The picked source; the turn moves to the source after it
+     - The picked source. The turn moves to the source after it
    * - Through request without a credit
-     - The first of the through responses and the own response, in turn order, that has its credits
+     - The first of the through responses and the own response from the
+       pass turn that has its credits. Through responses are held while
+       the pass turn points at an own response without two credits
    * - Through response without a credit
      - A through request with a credit (the own response lacks credits too)
-   * - Own response without two credits, hold count below 8
-     - A through request with a credit; through responses are held and counted
-   * - Own response without two credits, hold count 8
-     - A through response with a credit, ahead of a through request; otherwise a through request with a credit
+   * - Own response without two credits, hold count below the limit
+     - A through request with a credit. Through responses are held and
+       counted
+   * - Own response without two credits, hold count at the limit
+     - A through response with a credit, ahead of a through request, and
+       the limit doubles. Otherwise a through request with a credit
 
 2.6 Through path
 ----------------
@@ -897,7 +922,12 @@ rises. The read side uses its own synchronized reset instead of the core
 reset of the tile, because an ingress reset alone must also clear it. A
 third synchronizer carries the reset of the read side into the ingress
 domain, and ``ingress_tready`` stays low until it shows the read side out of
-reset. The two pointers therefore always restart together, and
+reset. The port is the AND of its ready register, cleared at an
+``ingress_clk`` edge by the write side's synchronized reset, and a fourth
+synchronizer on ``ingress_clk`` that only ``ingress_rst_n`` clears. A core
+reset alone therefore takes the port low at an ``ingress_clk`` edge, never
+between edges, while ``ingress_rst_n`` takes it low at once and holds it low
+from power-up. The two pointers therefore always restart together, and
 ``ingress_tready`` rises six ingress cycles after the later reset input
 rises, with ``core_clk`` running. A reset discards every entry that the flow
 classifier has not taken, together with a beat accepted at the first ingress
@@ -935,11 +965,8 @@ The tile is constrained in two modes, each with its own SDC file in
 flops in 16 chains. Chains 0 to 14 are clocked by ``core_clk`` and chain 15
 by ``ingress_clk``, so no chain crosses a clock domain. The chains are
 stitched by placement, and no chain ends on the first stage of a
-synchronizer. The first synthesis at ``CACHED_HANDLES`` = 6 has 15,430 flops
-(section 11). With about 160 flops in the ingress chain, as estimated before
-synthesis, each core chain will hold about 1,020 flops.
-
-.. Section filled from the first synthesis: chain lengths.
+synchronizer. The chains of the final netlist and their lengths are listed
+in the bpm_tile integration notes, section 9.
 
 9. Timing budgets
 =================
@@ -1017,9 +1044,8 @@ at most 35% of the instances.
 The outline has an aspect ratio of about 1.3 to 1 with the long side
 east-west, and it is sized for 54% utilization, counting standard cells,
 taps and macros over the core area. The estimates of section 11 give the
-core sizes in the table below. The outline is fixed from the flow's first
-synthesis and frozen at RTL freeze, and its row of the table is completed
-from that run.
+core sizes in the table below. The outline was fixed from the flow's first
+synthesis and frozen with the RTL.
 
 .. list-table:: Core outline
    :header-rows: 1
@@ -1034,12 +1060,9 @@ from that run.
    * - Estimate, CACHED_HANDLES = 6
      - 196.0 x 150.7
      - Estimate
-   * - First synthesis
-     - Entered from the run
-     - Open
-
-.. Outline filled from the first synthesis: CACHED_HANDLES, cell area,
-   core and die size, utilization.
+   * - Frozen outline, CACHED_HANDLES = 6
+     - 217.404 x 167.13, in a 219.564 x 169.29 die
+     - Frozen
 
 10.2 Bands and macros
 ---------------------
@@ -1048,8 +1071,8 @@ A strip 15 um deep along the west and east edges holds the ring input
 registers, the input buffers and the output registers of the directions
 that enter and leave on that edge. Each strip holds 1,730 flops (two classes
 of five 144-bit slots, one input register and one output register), which at
-0.3645 um2 per SDFHx1 is 631 um2, or 28% of a 15 by 150.7 um strip before
-the buffer multiplexers. No macro enters a strip.
+0.3645 um2 per SDFHx1 is 631 um2, or about 25% of a 15 by 167.13 um strip
+before the buffer multiplexers. No macro enters a strip.
 
 The four pool SRAMs stand along the north edge as two facing pairs centred
 on the quarter lines of the core, with their pin edges towards a logic
@@ -1097,8 +1120,8 @@ The pin sides follow the data flow, as listed below.
 
 The clockwise ports take the upper half of the west and east edges and the
 counterclockwise ports the lower half, so through flits run straight across.
-At a core height of 150.7 um the 294 pins of a side are about 0.51 um
-apart, which is about ten tracks of the 48 nm M4 pitch.
+At the core height of 167.13 um the 294 pins of a side are about 0.57 um
+apart, which is about twelve tracks of the 48 nm M4 pitch.
 
 Signals route on M1 to M7. M8 and M9 carry power only. The power grid has
 M1 and M2 rails, straps on M5 to M7, and wide straps on M8 and M9 that are
