@@ -14,7 +14,8 @@ module bpm_tile_tb;
   localparam int     RESET_SYNC_EDGES   = 2;
   localparam int     CREDIT_START_EDGE  = 19;
   localparam int     CREDIT_SKEW_LIMIT  = 16;
-  localparam int     HOLD_LIMIT         = 8;
+  localparam int     HOLD_FIRST         = 8;
+  localparam int     HOLD_LAST          = 32768;
   localparam int     CREDIT_LOOP_EDGES  = 3;
   localparam int     THROUGH_EDGES      = 2;
   localparam int     TREADY_LIMIT       = 8;
@@ -158,6 +159,8 @@ module bpm_tile_tb;
   int     return_delay [2];
   bit     return_hold [2][2];
   bit     return_cap [2][2];
+  int     return_gap [2][2];
+  longint last_return [2][2];
   longint own_received [2];
   longint through_received [2][2];
 
@@ -732,14 +735,17 @@ module bpm_tile_tb;
     pulse = '0;
     for (int o = 0; o < 2; o++) begin
       for (int c = 0; c < 2; c++) begin
-        // A capped class returns a credit only while the tile holds none
+        // A capped class returns a credit only while the tile holds none, a
+        // spaced class at most one every return_gap edges
         if (grant_pending[o][c] > 0 && edge_count >= grant_start) begin
           pulse[o][c] = 1'b1;
           grant_pending[o][c]--;
         end else if (!return_hold[o][c] && return_due[o][c].size() > 0 &&
                      return_due[o][c][0] <= edge_count &&
-                     !(return_cap[o][c] && granted_total[o][c] > received_total[o][c])) begin
+                     !(return_cap[o][c] && granted_total[o][c] > received_total[o][c]) &&
+                     edge_count - last_return[o][c] >= return_gap[o][c]) begin
           pulse[o][c] = 1'b1;
+          last_return[o][c] = edge_count;
           void'(return_due[o][c].pop_front());
         end
         if (ring_log_on && pulse[o][c]) begin
@@ -979,6 +985,27 @@ module bpm_tile_tb;
     end
   end
 
+  // While ingress_rst_n is high the port changes only at a rising edge of
+  // ingress_clk (bpm_tile interface, section 6). The first edge is skipped
+  // because the reset synchronizers may start high before it.
+  realtime ingress_rise_time;
+  bit      ingress_started;
+
+  always @(posedge ingress_clk) begin
+    ingress_rise_time = $realtime;
+    if (ingress_started && ingress_rst_n !== 1'b1 && ingress_tready !== 1'b0) begin
+      fail("ingress_tready is not low while ingress_rst_n is low");
+    end
+    ingress_started = 1'b1;
+  end
+
+  always @(ingress_tready) begin
+    if (ingress_rst_n === 1'b1 && $realtime != ingress_rise_time) begin
+      fail($sformatf("ingress_tready changed to %b between ingress_clk edges, %0.3f ns after the last rising edge",
+                     ingress_tready, $realtime - ingress_rise_time));
+    end
+  end
+
   // =============================================================== resets
   function automatic void clear_ring_state();
     for (int d = 0; d < 2; d++) begin
@@ -1015,9 +1042,11 @@ module bpm_tile_tb;
   endfunction
 
   // Straps change only while the core reset is asserted
-  task automatic core_reset_assert(int stops = -1, int stop_id = -1);
+  task automatic core_reset_assert(int stops = -1, int stop_id = -1, bit keep_beat = 0);
     core_rst_n = 1'b0;
-    ingress_tvalid = 1'b0;
+    if (!keep_beat) begin
+      ingress_tvalid = 1'b0;
+    end
     beats_since_reset = 0;
     if (stops >= 0) begin
       strap_ring_stops = 4'(stops);
@@ -1648,6 +1677,10 @@ module bpm_tile_tb;
     // One source short of credits against the others
     arbitration_case(0);
     arbitration_case(1);
+    for (int o = 0; o < 2; o++) begin
+      credit_gap_case(o);
+      request_wait_case(o);
+    end
     check_registers();
   endtask
 
@@ -1684,6 +1717,16 @@ module bpm_tile_tb;
   // the returns of the downstream neighbour. A response source is given one
   // credit by sending four through responses on its five.
   localparam int CAPPED_FLITS = 8;
+
+  // Held cycles before the forced pass that follows k earlier passes
+  function automatic longint hold_window(int k);
+    longint window;
+    window = HOLD_FIRST;
+    for (int i = 0; i < k && window < HOLD_LAST; i++) begin
+      window *= 2;
+    end
+    return window;
+  endfunction
 
   event arbitration_case_start;
   event arbitration_case_done;
@@ -1741,7 +1784,7 @@ module bpm_tile_tb;
     push_through(o, 1, 1);
     wait_edges(40);
     check_through_latency(o, 0, 0, THROUGH_EDGES, "own response short of credits");
-    check_through_latency(o, 1, RING_SLOTS - 1, THROUGH_EDGES + HOLD_LIMIT, "own response short of credits");
+    check_through_latency(o, 1, RING_SLOTS - 1, THROUGH_EDGES + HOLD_FIRST, "own response short of credits");
 
     // The own response keeps the turn and leaves on its second credit,
     // ahead of the through responses behind it
@@ -1764,8 +1807,8 @@ module bpm_tile_tb;
     drain(16);
 
     // The neighbour never lets the tile hold two response credits. The own
-    // response waits for good, and the through responses behind it leave
-    // one per hold limit and credit loop.
+    // response waits for good, and each through response behind it leaves
+    // after a hold twice as long as the one before, plus the credit loop.
     clear_ring_log();
     return_hold[o][1] = 1'b1;
     push_through(o, 1, RING_SLOTS - 1);
@@ -1774,16 +1817,21 @@ module bpm_tile_tb;
     return_cap[o][1]  = 1'b1;
     return_hold[o][1] = 1'b0;
     push_through(o, 1, CAPPED_FLITS);
-    wait_edges(CAPPED_FLITS * (CREDIT_LOOP_EDGES + HOLD_LIMIT) + 40);
+    for (int k = 0; k < CAPPED_FLITS; k++) begin
+      wait_edges(CREDIT_LOOP_EDGES + hold_window(k));
+    end
+    wait_edges(40);
     if (through_log[o][1].size() != RING_SLOTS - 1 + CAPPED_FLITS) begin
       fail($sformatf("output %0d: %0d of %0d through responses left behind an own response short of credits",
                      o, through_log[o][1].size() - (RING_SLOTS - 1), CAPPED_FLITS));
     end else begin
-      check_through_latency(o, 1, RING_SLOTS - 1, THROUGH_EDGES + HOLD_LIMIT, "one response credit at a time");
+      check_through_latency(o, 1, RING_SLOTS - 1, THROUGH_EDGES + HOLD_FIRST, "one response credit at a time");
       for (int i = RING_SLOTS; i < through_log[o][1].size(); i++) begin
-        if (through_log[o][1][i] - through_log[o][1][i - 1] != CREDIT_LOOP_EDGES + HOLD_LIMIT) begin
-          fail($sformatf("output %0d through responses %0d edges apart with one response credit at a time, expected %0d",
-                         o, through_log[o][1][i] - through_log[o][1][i - 1], CREDIT_LOOP_EDGES + HOLD_LIMIT));
+        longint expected;
+        expected = CREDIT_LOOP_EDGES + hold_window(i - (RING_SLOTS - 1));
+        if (through_log[o][1][i] - through_log[o][1][i - 1] != expected) begin
+          fail($sformatf("output %0d through responses %0d and %0d %0d edges apart with one response credit at a time, expected %0d",
+                         o, i - 1, i, through_log[o][1][i] - through_log[o][1][i - 1], expected));
         end
       end
     end
@@ -1818,6 +1866,150 @@ module bpm_tile_tb;
     check_quiet();
     ring_log_on = 1'b0;
     -> arbitration_case_done;
+  end
+
+  // The downstream neighbour holds five of the tile's responses, then
+  // returns one response credit every CREDIT_GAP edges. The first hold of
+  // HOLD_FIRST cycles is shorter than the gap and lets one through response
+  // pass. The second is longer, so the next credit finds the one before it
+  // unused and the own response leaves on the third credit, two gaps after
+  // the first. The bound allows a third gap in case the first hold starts a
+  // credit late.
+  localparam int CREDIT_GAP    = 9;
+  localparam int GAP_FLITS     = 8;
+  localparam int GAP_OWN_BOUND = 3 * CREDIT_GAP + CREDIT_LOOP_EDGES;
+
+  // log2(9 / 8) + 1 rounded down (bpm_tile specification, section 2.5)
+  localparam int GAP_PASSES    = 1;
+
+  event credit_gap_case_start;
+  event credit_gap_case_done;
+  int   credit_gap_case_output;
+
+  task automatic credit_gap_case(int o);
+    credit_gap_case_output = o;
+    -> credit_gap_case_start;
+    @(credit_gap_case_done);
+  endtask
+
+  always @(credit_gap_case_start) begin : credit_gap_case_procedure
+    int     o;
+    longint id;
+    int     first;
+    int     passed;
+    o = credit_gap_case_output;
+    ring_log_on = 1'b1;
+
+    // Neighbour holds five responses
+    clear_ring_log();
+    return_hold[o][1] = 1'b1;
+    push_through(o, 1, RING_SLOTS);
+    wait_edges(30);
+
+    // Own response picked, through responses waiting behind it
+    id = push_request(1 - o, CONFIG_READ, TILE_INFO, 0, src_towards(o));
+    wait_edges(30);
+    push_through(o, 1, GAP_FLITS);
+    wait_edges(20);
+    if (through_log[o][1].size() != RING_SLOTS || request_done(id)) begin
+      fail($sformatf("output %0d: %0d through responses and %0d own responses left on five response credits",
+                     o, through_log[o][1].size(), own_log[o].size()));
+    end
+
+    // Returns resume one every CREDIT_GAP edges
+    first = pulse_log[o][1].size();
+    return_gap[o][1]  = CREDIT_GAP;
+    return_hold[o][1] = 1'b0;
+    wait_edges(GAP_OWN_BOUND + (GAP_FLITS + 2) * CREDIT_GAP);
+    if (pulse_log[o][1].size() <= first) begin
+      fail($sformatf("output %0d: no response credit returned", o));
+    end else if (own_log[o].size() == 0) begin
+      fail($sformatf("output %0d own response still waiting %0d edges after response credits resumed %0d edges apart",
+                     o, edge_count - pulse_log[o][1][first], CREDIT_GAP));
+    end else begin
+      if (own_log[o][0] - pulse_log[o][1][first] > GAP_OWN_BOUND) begin
+        fail($sformatf("output %0d own response left %0d edges after response credits resumed %0d edges apart, bound %0d",
+                       o, own_log[o][0] - pulse_log[o][1][first], CREDIT_GAP, GAP_OWN_BOUND));
+      end
+      passed = 0;
+      for (int i = RING_SLOTS; i < through_log[o][1].size(); i++) begin
+        passed += through_log[o][1][i] < own_log[o][0];
+      end
+      if (passed > GAP_PASSES) begin
+        fail($sformatf("output %0d: %0d through responses passed a waiting own response with credits %0d edges apart, at most %0d",
+                       o, passed, CREDIT_GAP, GAP_PASSES));
+      end
+    end
+    if (through_log[o][1].size() != RING_SLOTS + GAP_FLITS) begin
+      fail($sformatf("output %0d: %0d of %0d through responses left with response credits %0d edges apart",
+                     o, through_log[o][1].size() - RING_SLOTS, GAP_FLITS, CREDIT_GAP));
+    end
+    return_gap[o][1] = 0;
+    drain(16);
+    check_quiet();
+    ring_log_on = 1'b0;
+    -> credit_gap_case_done;
+  end
+
+  // A through request without a request credit keeps the turn while a
+  // through response arrives every cycle. The pass turn moves past each
+  // through response to the own response, so at most one through response
+  // goes between the own response being offered and its grant.
+  localparam int PASS_FLITS = 40;
+
+  event request_wait_case_start;
+  event request_wait_case_done;
+  int   request_wait_case_output;
+
+  task automatic request_wait_case(int o);
+    request_wait_case_output = o;
+    -> request_wait_case_start;
+    @(request_wait_case_done);
+  endtask
+
+  always @(request_wait_case_start) begin : request_wait_case_procedure
+    int     o;
+    longint id;
+    longint latency;
+    o = request_wait_case_output;
+    ring_log_on = 1'b1;
+
+    // Neighbour takes five through requests and returns no credit
+    clear_ring_log();
+    return_hold[o][0] = 1'b1;
+    push_through(o, 0, RING_SLOTS + 1);
+    wait_edges(30);
+    if (through_log[o][0].size() != RING_SLOTS) begin
+      fail($sformatf("output %0d: %0d through requests left on five request credits", o, through_log[o][0].size()));
+    end
+
+    // Own response with the through request waiting alone
+    id = push_request(1 - o, CONFIG_READ, TILE_INFO, 0, src_towards(o));
+    wait_done(id);
+    latency = result_latency.exists(id) ? result_latency[id] : 0;
+    wait_edges(10);
+
+    // The same with a through response arriving every cycle
+    push_through(o, 1, PASS_FLITS);
+    wait_edges(8);
+    id = push_request(1 - o, CONFIG_READ, TILE_INFO, 0, src_towards(o));
+    wait_edges(2 * PASS_FLITS);
+    if (!request_done(id)) begin
+      fail($sformatf("output %0d own response still waiting %0d edges after its read, behind a through request without credit",
+                     o, 2 * PASS_FLITS));
+    end else if (result_latency[id] > latency + 1) begin
+      fail($sformatf("output %0d own response took %0d edges behind a through request without credit and a through response each cycle, %0d without the through responses",
+                     o, result_latency[id], latency));
+    end
+    if (through_log[o][1].size() != PASS_FLITS) begin
+      fail($sformatf("output %0d: %0d of %0d through responses left behind a through request without credit",
+                     o, through_log[o][1].size(), PASS_FLITS));
+    end
+    return_hold[o][0] = 1'b0;
+    drain(16);
+    check_quiet();
+    ring_log_on = 1'b0;
+    -> request_wait_case_done;
   end
 
   // ======================================================= reset and credits
@@ -2119,6 +2311,55 @@ module bpm_tile_tb;
     -> core_reset_at_done;
   end
 
+  // core_rst_n falls alone, halfway between two ingress_clk edges, while a
+  // beat is offered and ingress_tready is high. The beat taken at the first
+  // ingress edge of the reset is discarded, so it stays queued here and is
+  // offered again after the reset.
+  event core_reset_between_edges_start;
+  event core_reset_between_edges_done;
+
+  task automatic core_reset_between_edges();
+    -> core_reset_between_edges_start;
+    @(core_reset_between_edges_done);
+  endtask
+
+  always @(core_reset_between_edges_start) begin : core_reset_between_edges_procedure
+    begin
+      realtime since_rise;
+      for (int i = 0; i < 40; i++) begin
+        send_descriptor(8'h99);
+      end
+      wait_beats(beats_since_reset + 8);
+
+      // A core edge away from both ingress edges
+      do begin
+        @(negedge core_clk);
+        since_rise = $realtime - ingress_rise_time;
+      end while (since_rise < INGRESS_PERIOD_NS / 4.0 || since_rise > INGRESS_PERIOD_NS * 3.0 / 4.0);
+      if (ingress_tready !== 1'b1 || ingress_tvalid !== 1'b1) begin
+        fail($sformatf("before the core reset ingress_tready is %b and ingress_tvalid %b, expected both high",
+                       ingress_tready, ingress_tvalid));
+      end
+      core_reset_assert(-1, -1, 1'b1);
+      #(0.05);
+      if (ingress_tready !== 1'b1) begin
+        fail($sformatf("ingress_tready fell with core_rst_n, %0.3f ns after the last ingress_clk rising edge",
+                       $realtime - ingress_rise_time));
+      end
+
+      @(posedge ingress_clk);
+      #(0.1);
+      if (ingress_tready !== 1'b0) begin
+        fail("ingress_tready still high after the first ingress_clk edge of a core reset");
+      end
+      wait_edges(10);
+      core_reset_release();
+      drain();
+      check_registers(1);
+    end
+    -> core_reset_between_edges_done;
+  end
+
   task automatic test_core_reset();
 
     longint targets [4];
@@ -2137,6 +2378,7 @@ module bpm_tile_tb;
       ring_background(60);
       core_reset_at(targets[t]);
     end
+    core_reset_between_edges();
   endtask
 
   // ======================================================= misaddressed flits
@@ -3142,12 +3384,16 @@ module bpm_tile_tb;
     neighbour_delay   = 0;
     ring_log_on       = 1'b0;
     use_junk          = 1'b1;
+    ingress_rise_time = 0;
+    ingress_started   = 1'b0;
     for (int d = 0; d < 2; d++) begin
       send_hold[d]    = 1'b0;
       last_class[d]   = 0;
       return_delay[d] = 0;
       return_hold[d]  = '{1'b0, 1'b0};
       return_cap[d]   = '{1'b0, 1'b0};
+      return_gap[d]   = '{0, 0};
+      last_return[d]  = '{0, 0};
     end
 
     model = new();
