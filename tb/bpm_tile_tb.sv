@@ -1680,6 +1680,7 @@ module bpm_tile_tb;
     for (int o = 0; o < 2; o++) begin
       credit_gap_case(o);
       request_wait_case(o);
+      turn_credit_case(o);
     end
     check_registers();
   endtask
@@ -2010,6 +2011,67 @@ module bpm_tile_tb;
     check_quiet();
     ring_log_on = 1'b0;
     -> request_wait_case_done;
+  end
+
+  // A through request waiting for its credit keeps the turn, and the last
+  // grant, a through request, left the pass turn at the through responses.
+  // The request must leave on its credit at once, also when a through
+  // response with its credit reaches the head in the same cycle. The
+  // response is sent at several offsets from the credit, because only one
+  // of them brings the two together.
+  localparam int TURN_OFFSET_FIRST = -2;
+  localparam int TURN_OFFSET_LAST  = 2;
+
+  event turn_credit_case_start;
+  event turn_credit_case_done;
+  int   turn_credit_case_output;
+
+  task automatic turn_credit_case(int o);
+    turn_credit_case_output = o;
+    -> turn_credit_case_start;
+    @(turn_credit_case_done);
+  endtask
+
+  always @(turn_credit_case_start) begin : turn_credit_case_procedure
+    int o;
+    o = turn_credit_case_output;
+    ring_log_on = 1'b1;
+    for (int offset = TURN_OFFSET_FIRST; offset <= TURN_OFFSET_LAST; offset++) begin
+
+      // Five through requests leave, the sixth waits
+      clear_ring_log();
+      return_hold[o][0] = 1'b1;
+      push_through(o, 0, RING_SLOTS + 1);
+      wait_edges(30);
+      if (through_log[o][0].size() != RING_SLOTS) begin
+        fail($sformatf("output %0d: %0d through requests left on five request credits", o, through_log[o][0].size()));
+      end
+
+      // Through response sent offset edges after the request credit
+      @(negedge core_clk);
+      if (offset < 0) begin
+        push_through(o, 1, 1);
+        repeat (-offset) @(negedge core_clk);
+        return_hold[o][0] = 1'b0;
+      end else begin
+        return_hold[o][0] = 1'b0;
+        repeat (offset) @(negedge core_clk);
+        push_through(o, 1, 1);
+      end
+      wait_edges(20);
+
+      // Waiting request leaves on its credit
+      if (pulse_log[o][0].size() == 0 || through_log[o][0].size() <= RING_SLOTS) begin
+        fail($sformatf("output %0d through request waiting for its credit never left", o));
+      end else if (through_log[o][0][RING_SLOTS] != pulse_log[o][0][0] + CREDIT_LOOP_EDGES) begin
+        fail($sformatf("output %0d through request holding the turn left at edge %0d, its credit driven at edge %0d, a through response sent %0d edges after the credit",
+                       o, through_log[o][0][RING_SLOTS], pulse_log[o][0][0], offset));
+      end
+      drain(16);
+    end
+    check_quiet();
+    ring_log_on = 1'b0;
+    -> turn_credit_case_done;
   end
 
   // ======================================================= reset and credits
