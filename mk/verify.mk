@@ -25,9 +25,10 @@ $(MODEL_BUILD)/%.log: murphi/%.m
 	grep -E "states|No error" $@
 
 # The ring link model on four stops, reduced (one tag, every stop leaving
-# reset at once and granting one clock later), with its progress property:
-# 3,378,459 states in 21 minutes on four threads. The same run without the
-# reduction, also in the specification, did not end within the time below.
+# reset at once and granting one clock later), with its progress property.
+# The per-stop property that each own response is sent is left out here:
+# "every request answered" implies it, since no request pending means no
+# flit anywhere, and each liveness property adds a pass of its own.
 RING4_BUILD = $(MODEL_BUILD)/ring_link_4_reduced
 .PHONY: model-ring4
 model-ring4: $(RING4_BUILD).log
@@ -37,13 +38,17 @@ $(RING4_BUILD).log: murphi/ring_link.m
 	sed -e 's/^  STOPS             : 3;$$/  STOPS             : 4;/' \
 	    -e 's/^  TAGS              : OUTSTANDING;$$/  TAGS              : 1;/' \
 	    -e 's/^  RESET_SKEW        : 2;$$/  RESET_SKEW        : 0;/' \
-	    -e 's/^  START_WAIT        : 2;$$/  START_WAIT        : 0;/' $< > $(RING4_BUILD).m
+	    -e 's/^  START_WAIT        : 2;$$/  START_WAIT        : 0;/' \
+	    -e '/^-- An own response leaves only by being sent\.$$/,/^end;$$/d' $< > $(RING4_BUILD).m
 	@test "$$(diff $< $(RING4_BUILD).m | grep -c '^>')" = 4 \
 	  || { echo "FAIL model-ring4: the four constants were not all set"; exit 1; }
+	@test "$$(diff $< $(RING4_BUILD).m | grep -c '^<')" = 9 \
+	  || { echo "FAIL model-ring4: not exactly the per-stop property removed"; exit 1; }
 	grep -q '^liveness "every request answered"' $(RING4_BUILD).m
+	! grep -q 'liveness "own response sent"' $(RING4_BUILD).m
 	rumur --threads 4 --output $(RING4_BUILD).c $(RING4_BUILD).m
 	cc -O2 -mcx16 -o $(RING4_BUILD) $(RING4_BUILD).c -lpthread
-	timeout 3600 $(RING4_BUILD) > $@.new 2>&1 || { tail -40 $@.new; exit 1; }
+	timeout 7200 $(RING4_BUILD) > $@.new 2>&1 || { tail -40 $@.new; exit 1; }
 	grep -q "No error found" $@.new || { tail -40 $@.new; exit 1; }
 	mv $@.new $@
 	grep -E "states|No error" $@

@@ -19,18 +19,24 @@ const
   REQUEST_HOPS      : 1;
 
   -- Arbiter rules. PASS is the rule as built: a picked source without
-  -- credits keeps the turn while a ready source sends, and an own flit
-  -- holds the through flits of its class for HOLD_LIMIT held steps.
-  -- PASS_UNBOUNDED holds them for good, and WAIT_ON_TURN stops the output
-  -- for a picked source without credits. Both deadlock on four stops.
+  -- credits keeps the turn while the ready sources send in a round robin
+  -- of their own, and an own flit that waits holds the through flits of
+  -- its class. After a limit of held steps one of them is forced, and the
+  -- limit doubles from HOLD_FIRST up to HOLD_LAST until the own flit is
+  -- sent. PASS_UNBOUNDED holds them for good, and WAIT_ON_TURN stops the
+  -- output for a picked source without credits. Both deadlock on four
+  -- stops.
   -- Steps are untimed, so a held step can fall between any two steps of
-  -- the other stops, and a limit of 2 stands for the 8 of the RTL.
+  -- the other stops, and a limit of 2 stands for the 8 of the RTL. Each
+  -- further doubling would only add held steps, which change nothing but
+  -- the count, so one doubling and its cap stand for the RTL's twelve.
   WAIT_ON_TURN      : 0;
   PASS              : 1;
   PASS_UNBOUNDED    : 2;
 
   ARBITER           : PASS;
-  HOLD_LIMIT        : 2;
+  HOLD_FIRST        : 2;
+  HOLD_LAST         : 4;
 
   -- INJECT_CREDITS of 1 breaks the bubble rule and SENDER_RESET_FULL resets
   -- the sender's credit counts to full. Both must fail.
@@ -58,7 +64,8 @@ type
   count_t   : 0 .. SLOTS;
   source_t  : 0 .. 2;
   grant_t   : 0 .. 3;
-  hold_t    : 0 .. HOLD_LIMIT;
+  hold_t    : 0 .. HOLD_LAST;
+  limit_t   : HOLD_FIRST .. HOLD_LAST;
   wait_t    : 0 .. START_WAIT + 1;
   clock_t   : 0 .. RESET_SKEW + START_WAIT + 2;
   tag_t     : 0 .. TAGS - 1;
@@ -86,7 +93,9 @@ type
     owed         : array [class_t] of count_t;
     credit       : array [class_t] of count_t;
     turn         : source_t;
+    pass_turn    : source_t;
     hold         : hold_t;
+    hold_limit   : limit_t;
     own_response : boolean;
     response     : flit_t;
     pending      : array [stop_t] of pending_t;
@@ -195,9 +204,18 @@ begin
   return pick != NO_SOURCE & !source_credited(s, pick);
 end;
 
-function own_short(s : stop_t) : boolean;
+-- The own flit waits while it lacks its credits and either is the picked
+-- source or is next in the pass round robin behind a picked source that
+-- waits.
+function own_waits(s : stop_t) : boolean;
 begin
-  return picked_source(s) = OWN & !source_credited(s, OWN);
+  return source_valid(s, OWN) & !source_credited(s, OWN) & pick_waits(s) &
+         (picked_source(s) = OWN | stop[s].pass_turn = OWN);
+end;
+
+function hold_due(s : stop_t) : boolean;
+begin
+  return stop[s].hold = stop[s].hold_limit;
 end;
 
 -- The through source of the own flit's class, which the own flit holds.
@@ -208,15 +226,15 @@ end;
 
 function through_held(s : stop_t; source : source_t) : boolean;
 begin
-  if ARBITER = WAIT_ON_TURN | !own_short(s) | source != held_source(s) then
+  if ARBITER = WAIT_ON_TURN | !own_waits(s) | source != held_source(s) then
     return false;
   end;
-  return ARBITER = PASS_UNBOUNDED | stop[s].hold < HOLD_LIMIT;
+  return ARBITER = PASS_UNBOUNDED | !hold_due(s);
 end;
 
 function through_due(s : stop_t) : boolean;
 begin
-  return ARBITER = PASS & own_short(s) & stop[s].hold = HOLD_LIMIT;
+  return ARBITER = PASS & own_waits(s) & hold_due(s);
 end;
 
 -- A held through flit that has its credit, which the hold counter counts.
@@ -231,10 +249,12 @@ begin
   return source_valid(s, source) & source_credited(s, source) & !through_held(s, source);
 end;
 
--- The source that takes the output, or NO_SOURCE.
+-- The source that takes the output, or NO_SOURCE. While the picked source
+-- waits, the first ready source from pass_turn sends.
 function granted_source(s : stop_t) : grant_t;
 var
   pick   : grant_t;
+  first  : source_t;
   source : source_t;
 begin
   pick := picked_source(s);
@@ -250,8 +270,9 @@ begin
     return held_source(s);
   end;
 
+  first := pick_waits(s) ? stop[s].pass_turn : stop[s].turn;
   for step : 0 .. 2 do
-    source := (stop[s].turn + step) % 3;
+    source := (first + step) % 3;
     if source_ready(s, source) then
       return source;
     end;
@@ -362,7 +383,9 @@ startstate "all stops in reset"
     stop[s].in_reset := true;
     stop[s].wait := 0;
     stop[s].turn := THROUGH_REQUEST;
+    stop[s].pass_turn := THROUGH_REQUEST;
     stop[s].hold := 0;
+    stop[s].hold_limit := HOLD_FIRST;
     stop[s].own_response := false;
     for c : class_t do
       stop[s].buffer[c].count := 0;
@@ -434,19 +457,27 @@ ruleset s : stop_t do
       granted_source(s) != NO_SOURCE & request_to(s, granted_source(s), d)
     ==>
     var
-      source    : source_t;
-      own_class : class_t;
+      source : source_t;
     begin
       source := granted_source(s);
-      own_class := source_class(s, OWN);
+
+      -- hold count and limit
+      if source = OWN then
+        stop[s].hold := 0;
+        stop[s].hold_limit := HOLD_FIRST;
+      elsif source = held_source(s) & through_due(s) then
+        stop[s].hold := 0;
+        stop[s].hold_limit := stop[s].hold_limit * 2 > HOLD_LAST ? HOLD_LAST : stop[s].hold_limit * 2;
+      elsif through_counted(s) then
+        stop[s].hold := stop[s].hold + 1;
+      end;
+
       if pick_waits(s) then
         stop[s].turn := picked_source(s);
       else
         stop[s].turn := (source + 1) % 3;
       end;
-      if source = OWN | source_class(s, source) = own_class then
-        stop[s].hold := 0;
-      end;
+      stop[s].pass_turn := (source + 1) % 3;
       send(s, source, d);
     end;
   end;
@@ -523,3 +554,9 @@ liveness "every request answered"
       stop[s].pending[d] = 0
     end
   end;
+
+-- An own response leaves only by being sent.
+ruleset s : stop_t do
+  liveness "own response sent"
+    !stop[s].own_response;
+end;
