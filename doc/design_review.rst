@@ -169,14 +169,20 @@ design as it then stood, and the design was changed where the check failed.
        credits likewise held back the responses that free the request
        class. On three stops every response travels one hop by the shorter
        way, so the three-stop model could not show it.
-     - A source without credits keeps its turn, but the next source that
-       has its credits sends meanwhile. Through responses wait for an own
-       response for eight held cycles at most (specification, section 2.5).
-       The ring link model covers responses of several hops: on four stops
-       (reduced) the old rule deadlocks and the rule as built does not.
+     - A source without credits keeps its turn, and meanwhile the other
+       sources that have their credits send in a round robin of their own.
+       Through responses are held for an own response that waits for its
+       credits, eight held cycles first and then twice as long after each
+       through response let pass, up to 32,768 (specification, section
+       2.5). The ring link model covers responses of several hops: on four
+       stops (reduced) the rule of waiting on the turn deadlocks and the
+       rule as built does not.
      - ``saturate`` run: one class passing while the other lacks credits,
-       the eight-cycle hold, and eight through responses moving while the
-       tile never holds two response credits. Ring link model variants.
+       the first hold of eight cycles, eight through responses moving after
+       doubling holds while the tile never holds two response credits, an
+       own response leaving on credits returned nine cycles apart, and an
+       own response passing through responses that arrive every cycle while
+       a through request lacks credits. Ring link model variants.
      - Fixed. The checks fail on the earlier design and pass now
    * - R12
      - High

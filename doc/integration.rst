@@ -479,9 +479,10 @@ below stand in that release.
        should use the Liberty models or the SPEF.
    * - Ring link proof
      - Progress on a four-stop ring is shown in a reduced model (one tag,
-       no reset skew). The full four-stop model has no invariant
-       violation and no stuck state in about 36.1 million states, but its
-       progress check did not end.
+       no reset skew), as reachability of a state in which every request
+       is answered. The bound on an own response's wait under slowly
+       returned credits rests on the doubling hold and is checked by the
+       testbench (bpm_tile specification, section 13.1).
    * - Timing models
      - Their setup and hold checks are single values, timed at an ideal
        transition on the input, and their transition tables are those of

@@ -501,7 +501,7 @@ resource inside the tile.
    * - Configuration write of a flow entry against a lookup
      - The write is applied first. A descriptor accepted after the CONFIG_RSP of the write has left the tile sees the new entry. A descriptor already in the tile may see either.
    * - Injection against through traffic
-     - Round-robin turns per output. A source without credits keeps its turn while the other class passes; through responses wait for an own response for at most eight cycles (section 2.3).
+     - Round-robin turns per output. A source without credits keeps its turn while the other sources pass in turn. Through responses wait for an own response that lacks its credits for eight held cycles first, and for holds that double up to 32,768 cycles while it still waits (section 2.3).
    * - Two responses for one output
      - Responses of one kind leave in the order their requests were taken. Acquire responses and other responses take turns.
 

@@ -2391,30 +2391,39 @@ cycle by cycle. Both are run by ``make model``, outside CI.
 
 The model follows one direction of a ring with two slots per class,
 receiver-granted credits, the bubble rule, ejection of requests, answers in
-the response class and the output arbitration of section 2.5. Every stop
-sends its requests a fixed number of stops ahead and answers the requests it
-receives, so answers or requests pass other stops as through flits and meet
-the stop's own flits at its output. A stop's own flits share one source, its
-answer ahead of a new request, and each stop has two requests outstanding at
-most. The hold limit is two held steps. Because the steps are untimed, a
-held step can fall between any two steps of the other stops, so the limit of
-two admits the same orders as the limit of eight. The stops leave reset in
-any order within a skew of two clocks and start to grant two clocks after
-their own reset ends, plus the clock of the credit register, which stands
-for the 16 cycles of section 2.2. A grant that reaches a sender in reset is
-lost, and a flit that reaches a stop in reset or a full buffer is an error.
-The model checks the properties below.
+the response class and the output arbitration of section 2.5, with its pass
+turn and its hold. Every stop sends its requests a fixed number of stops
+ahead and answers the requests it receives, so answers or requests pass
+other stops as through flits and meet the stop's own flits at its output. A
+stop's own flits share one source, its answer ahead of a new request, and
+each stop has two requests outstanding at most. The hold limit starts at two
+held steps and doubles once, to four, where it stays until the own flit is
+sent. Because the steps are untimed, a held step can fall between any two
+steps of the other stops, so the limit of two admits the same orders as the
+limit of eight, and each further doubling of the RTL only adds held steps.
+The stops leave reset in any order within a skew of two clocks and start to
+grant two clocks after their own reset ends, plus the clock of the credit
+register, which stands for the 16 cycles of section 2.2. A grant that
+reaches a sender in reset is lost, and a flit that reaches a stop in reset
+or a full buffer is an error. The model checks the properties below.
 
 * Ownership. No flit is lost or duplicated, and the credits held, owed and
   in buffers add up to the slots of every link.
 * Order. Answers from one stop to another arrive in request order.
 * Data. Every answer carries the tag of its request.
-* Progress. No state is stuck, and every request is eventually answered
-  while stops always accept responses.
+* Progress. No state is stuck, every request is eventually answered while
+  stops always accept responses, and every own response is eventually sent.
+
+Rumur checks each progress property as reachability: from every reachable
+state, a state in which it holds can be reached. This rules out deadlocks
+and livelocks, but not an order of steps that postpones a credit for good.
+The bound on the wait of an own response when credits return slowly rests
+on the doubling hold of section 2.5, and the ``saturate`` run of the
+testbench checks it with credits returned nine cycles apart.
 
 ``make model`` checks three stops with every answer passing one stop, on
-four threads in 24 seconds (145,452 states, no error). The runs of the
-variants are listed below, each on two threads.
+four threads in 48 seconds (308,524 states, no error). The runs of the
+variants are listed below, on one thread unless the row names four.
 
 .. list-table:: Ring link model runs
    :header-rows: 1
@@ -2422,81 +2431,76 @@ variants are listed below, each on two threads.
    * - Variant
      - Result
      - States
-   * - As built, three stops, answers pass one stop
+   * - As built, three stops, answers pass one stop (``make model``, four
+       threads)
      - No error
-     - 145,452
+     - 308,524
    * - As built, three stops, requests pass one stop
      - No error
-     - 320,187
-   * - As built, four stops, answers pass two stops, reduced
+     - 700,455
+   * - As built, four stops, answers pass two stops, reduced, with
+       progress (``make model-ring4``, four threads)
      - No error
-     - 3,378,459
-   * - Wait on the turn, four stops, reduced
-     - Deadlock: every stop waits for two credits for its own answer with a through response in its buffer
-     - 1,662,810
-   * - Wait on the turn, four stops
-     - Deadlock: every stop waits for two credits for its own answer with a through response in its buffer
-     - 4,255,593
+     - 11,311,986
+   * - As built, four stops, answers pass two stops, reduced, with a
+       temporary invariant that fails in the state of design review finding
+       R11 (four threads)
+     - State reached at all four stops: one through response and one free
+       slot in every response buffer, every own answer waiting on one
+       credit
+     - 4,610,157
+   * - Wait on the turn, four stops, reduced (four threads)
+     - Deadlock in that state
+     - 2,741,719
    * - Wait on the turn, three stops
      - No error
-     - 119,064
+     - 190,693
    * - Hold without a bound, three stops
      - No error
-     - 120,144
-   * - Hold without a bound, four stops, reduced
-     - Deadlock: every stop holds its through response for its own answer, which waits for two credits
-     - 1,939,918
+     - 192,493
+   * - Hold without a bound, four stops, reduced (four threads)
+     - Deadlock in that state: every stop holds its through response for
+       its own answer, which waits for two credits
+     - 3,248,514
    * - Sender counters reset to full
      - Error: a flit reaches a stop still in reset
      - 12
    * - Injection on one free credit
      - No error with requests sent one or two stops ahead
-     - 183,900
+     - 244,688 and 468,525
    * - As built, three stops, requests to any stop, reduced
      - No error
-     - 915,242
-   * - Injection on one free credit, three stops, requests to any stop, reduced
-     - Deadlock: every request buffer is full, with a through request at its head and no request credit left
-     - 1,144,737
+     - 2,025,749
+   * - Injection on one free credit, three stops, requests to any stop,
+       reduced
+     - Deadlock
+     - 1,436,089
    * - Grants start at once
      - Error: a grant reaches a sender in reset and credits are lost
      - 32
    * - Grants start one clock before the skew ends
      - Error: credits are lost
      - 79
-   * - As built, four stops, answers pass two stops, reduced, with progress (``make model-ring4``, four threads)
-     - No error
-     - 3,378,459
-   * - As built, four stops, answers pass two stops, with progress (four threads)
-     - No invariant or stuck state in about 36.1 million states; progress undecided
-     - about 36.1 million
 
 On three stops the wait on the turn cannot deadlock. A stop takes the turn
 for its own answer only after forwarding a through response, and that
 response leaves at the next stop. On four stops, with answers travelling
-three stops, every stop holds one response credit and a through response
-and waits for two credits for its own answer, which is the deadlock of
-section 2.5.
+three stops, the state of finding R11 is reached: every stop holds one
+response credit and a through response and waits for two credits for its
+own answer. The wait on the turn and the hold without a bound stop there
+for good, while the rule as built moves on, since each hold ends and lets
+one through response pass.
 
-The runs marked reduced use one tag (``TAGS`` = 1), let every stop leave
-reset at once and grant one clock later, and check for stuck states without
-the progress property. Tags steer no rule, so one tag gives up only the
-order and data checks, which the three-stop runs keep. In this reduced model
-the wait on the turn still reaches the deadlock of section 2.5, and the
-arbitration as built reaches no stuck state on four stops. The hold without
-a bound reaches the same deadlock: each own answer waits for two credits,
-and the through response behind it is held for good. The injection on one
-free credit deadlocks again once requests go to any stop, while the same
-ring under the bubble rule shows no error. With its progress property the
-as-built four-stop run did not complete in ten minutes in an earlier run.
-The reduced four-stop model now completes with the progress property
-(``make model-ring4``): no error in 3,378,459 states, in 21 minutes on
-four threads, most of them in Rumur's liveness pass. The full four-stop
-model (two tags, reset skew of two clocks) explored about 36.1 million
-states in 28 minutes without an invariant violation or a stuck state, and
-its liveness pass then proved about 4,100 states in 23 minutes, about one
-every 5 seconds, and was stopped, so progress on four stops is shown in
-the reduced model only, and with two tags and reset skew on three stops.
+The runs marked reduced use one tag (``TAGS`` = 1) and let every stop leave
+reset at once and grant one clock later. Tags steer no rule, so one tag
+gives up only the order and data checks, which the three-stop runs keep.
+``make model-ring4`` leaves out the per-stop property that every own
+response is sent, which "every request answered" implies: no request
+pending means no flit anywhere. The injection on one free credit deadlocks
+once requests go to any stop, while the same ring under the bubble rule
+shows no error.
+``make model-ring4`` found no error in 11,311,986 states in 48 minutes on
+four threads, most of them in Rumur's liveness pass.
 
 The model leaves out the second direction and the choice of the shorter
 way, cycle timing (a credit returns in the step in which its flit leaves),
