@@ -60,6 +60,7 @@ grt_inputs       = flow/config.mk flow/route_pre.tcl flow/route_post.tcl flow/la
 route_inputs     = flow/config.mk flow/route_detail_pre.tcl
 eco_inputs       = flow/config.mk flow/eco.tcl flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_reroute.tcl flow/eco_check.tcl \
                    flow/eco_route.tcl flow/hold_trim.tcl flow/stage_slack.tcl flow/layer_rc_table.tcl
+eco_swap_inputs  = flow/config.mk flow/eco_swap.tcl flow/eco_route.tcl flow/eco_check.tcl
 final_inputs     = flow/config.mk flow/layer_rc_table.tcl
 gds_inputs       = flow/config.mk
 
@@ -68,6 +69,7 @@ clock_settings   = $(CLOCK_SETTINGS)
 grt_settings     = $(ROUTE_SETTINGS)
 route_settings   = $(ROUTE_SETTINGS)
 eco_settings     = $(ECO_SETTINGS)
+eco_swap_settings = $(ECO_SETTINGS)
 final_settings   = $(FINAL_SETTINGS)
 gds_settings     = $(FINAL_SETTINGS)
 
@@ -144,8 +146,33 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs $(STAMPS)/route.done
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	touch $@
 
+# ---- input pin swaps for the nets that the ECO left named
+# flow/eco_swap.tcl swaps the inputs of a cell where two of the nets meet,
+# routes them again, and the router's rule check then looks at the windows
+# round their new wires. Its markers are counted and left to sign-off's
+# routing check.
+ORFS_REPORTS = $(FLOW_BUILD)/reports/asap7/bpm_tile/base
+SWAP_CHECK   = $(CURDIR)/$(ORFS_REPORTS)/5_4_eco_swap_check
+
+$(STAMPS)/eco_swap.done: $(STAMPS)/eco_swap.inputs $(STAMPS)/eco.done
+	$(FLOW_RUN) $(call settings,$(ECO_SETTINGS)) RUN_LOG_NAME_STEM=5_4_eco_swap \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl
+	if [ -s $(ORFS_REPORTS)/5_4_eco_swap_tiles.txt ]; then \
+	  ECO_TILES=$(CURDIR)/$(ORFS_REPORTS)/5_4_eco_swap_tiles.txt ECO_CHECK=$(SWAP_CHECK) \
+	    $(FLOW_RUN) RUN_LOG_NAME_STEM=5_4_eco_swap_check RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl && \
+	  test -s $(SWAP_CHECK).done && \
+	  awk 'FNR == NR { gsub(/\\/, ""); routed["net:" $$0] = 1; next } \
+	       /^[ \t]*srcs:/ { gsub(/\\/, ""); hit = 0; \
+	                        for (i = 2; i <= NF; i++) if ($$i in routed) hit = 1; \
+	                        if (hit) { count++; print "eco_swap: marker on a swapped net:" $$0 } } \
+	       END { print "eco_swap: " count + 0 " markers of the rule check name a swapped net" }' \
+	    $(ORFS_REPORTS)/5_4_eco_swap_routed.txt $(SWAP_CHECK)_*.rpt; \
+	fi
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	touch $@
+
 # ---- final stage: extraction and reports
-$(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/eco.done
+$(STAMPS)/final.done: $(STAMPS)/final.inputs $(STAMPS)/eco_swap.done
 	$(ORFS) $(call settings,$(FINAL_SETTINGS)) do-final
 	touch $@
 
@@ -154,7 +181,7 @@ $(STAMPS)/gds.done: $(STAMPS)/gds.inputs $(STAMPS)/final.done
 	$(ORFS) $(call settings,$(FINAL_SETTINGS)) do-gds
 	touch $@
 
-.PHONY: platform synth floorplan place clock grt route eco final gds
+.PHONY: platform synth floorplan place clock grt route eco eco-swap final gds
 platform:  $(STAMPS)/platform.done
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -163,6 +190,7 @@ clock:     $(STAMPS)/clock.done
 grt:       $(STAMPS)/grt.done
 route:     $(STAMPS)/route.done
 eco:       $(STAMPS)/eco.done
+eco-swap:  $(STAMPS)/eco_swap.done
 final:     $(STAMPS)/final.done
 gds:       $(STAMPS)/gds.done
 
