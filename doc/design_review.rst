@@ -97,7 +97,9 @@ test or run that covers it.
        only the pool and the core.
      - ``memories`` run (an unwritten flow index right after reset).
        Four-state reset simulation (no unknown control output after reset).
-     - ``memories`` run passing. Four-state simulation not run yet
+     - Passing: ``memories`` run, and the four-state reset simulation
+       (``make xcheck``), in which every control output is known from the
+       release of reset on (run r33)
    * - R7
      - Medium
      - A response to a stop that does not exist (``src`` strapped to 12 on a
@@ -121,7 +123,10 @@ test or run that covers it.
        from the first synthesis.
      - Cell count of the first synthesis. Floorplan check on the placed
        design (utilization).
-     - Open: 73,416 cells at ``CACHED_HANDLES`` = 6 (first synthesis), 6.6 cells per cached flop. Utilization 49.0% at placement (run r03)
+     - Closed: the planned size was raised to 72,500 cells (specification,
+       section 11.3). Run r33 gives 76,682 cells after synthesis and 81,425
+       in the final layout at ``CACHED_HANDLES`` = 6, and 53.5% utilization
+       of the frozen core on the routed layout
    * - R9
      - Medium
      - The 84 um portal SRAMs did not fit a south half of about 75 um, and
@@ -132,7 +137,9 @@ test or run that covers it.
        below 60% density.
      - Floorplan check in CI on the placed design (density, keep-outs,
        macro orientation). Congestion map of the first global route.
-     - Floorplan check passing, bands at 53.7% at most (run r03). Global route not run yet
+     - Passing: floorplan check, bands at 49.1% at most on the routed
+       layout (run r33). Global route without overflow, and detailed route
+       without violation (run r32)
    * - R10
      - Low
      - Sign-off requires a buffer at every switching port, and a minimum
@@ -143,7 +150,8 @@ test or run that covers it.
        aside for them.
      - Sign-off checks: port electrical checks, hold at the fast corner and
        port budgets.
-     - Not run yet (needs the routed design)
+     - Passing in run r33: every port meets a buffer before any logic
+       (sign-off electrical), hold at FF +3.8 ps, and every port budget
 
 A second reading of the plan, again without running anything, gave the
 cases below. Each was turned into a directed check at the ports, run on the

@@ -196,9 +196,9 @@ as driven by a BUFx2_ASAP7_75t_R and every output into a load of 5 fF.
 The delays count from the clock arrival at one register inside the tile,
 the register whose arrival lies nearest the mean of all registers of that
 clock. The hand-off SDC names its clock pin as the reference pin of every
-port delay. The port registers lie within 25.8 ps of that mean at the
-slow corner (run r30, sign-off's clock check), the ring port registers
-alone within 21.3 ps at SS and 13.2 ps at FF (run r30, the project's clock
+port delay. The port registers lie within 26.5 ps of that mean at the
+slow corner (run r33, sign-off's clock check), the ring port registers
+alone within 26.3 ps at SS and 23.6 ps at FF (run r33, the project's clock
 report of the final database, ``make clock-reports``).
 
 The reset inputs carry no budget. The func constraints hold the wire from
@@ -212,10 +212,10 @@ time. A core reset alone takes it low at the next ``ingress_clk`` edge.
 
 The Liberty models count from the clock pin of the tile, so the mean
 arrival must be added to a port's model values before they are held
-against its budget. The mean arrivals on the final database of run r30,
+against its budget. The mean arrivals on the final database of run r33,
 with the flow's extraction of the routed wires, are given below (ps).
 
-.. list-table:: Mean register clock arrival, run r30
+.. list-table:: Mean register clock arrival, run r33
    :header-rows: 1
    :widths: 30 35 35
 
@@ -223,17 +223,17 @@ with the flow's extraction of the routed wires, are given below (ps).
      - SS
      - FF
    * - core_clk
-     - 384.8
-     - 227.8
+     - 391.3
+     - 230.9
    * - ingress_clk
-     - 200.1
-     - 111.7
+     - 196.4
+     - 109.5
 
 The external delay of a ring port is the part of the hop that belongs to
 the chip: the launch at the neighbouring stop, the wire and its repeaters,
 and the clock skew between the two stops. The tile meets the rest of the
-period inside (bpm_tile specification, section 9). On run r30 the least
-setup slack at a ring port is +24.0 ps at ``ccw_in_flit[55]`` (sign-off,
+period inside (bpm_tile specification, section 9). On run r33 the least
+setup slack at a ring port is +22.6 ps at ``ccw_in_flit[84]`` (sign-off,
 SS, 5% derate).
 
 7. Pin map
@@ -273,7 +273,7 @@ across.
      - M5
      - 84
 
-The die of run r30 is 219.564 um by 169.29 um. Every layer from M1 to M9
+The die of run r33 is 219.564 um by 169.29 um. Every layer from M1 to M9
 is obstructed over the whole block.
 
 8. Power
@@ -289,22 +289,22 @@ inside the tile, so the chip grid must hold its drop at the tile's pins to
 the chip's total budget less the tile's 3%. With a total budget of 5%, for
 example, the chip grid has 2% up to the tile's pins.
 
-The measured figures are given below (run r30, sign-off). Both rest on the
+The measured figures are given below (run r33, sign-off). Both rest on the
 typical-only SRAM views and are estimates.
 
-.. list-table:: Power and static IR drop, run r30
+.. list-table:: Power and static IR drop, run r33
    :header-rows: 1
    :widths: 40 60
 
    * - Quantity
      - Value
    * - Power, workload at TT
-     - 70.34 mW, of which 58.17 mW in the SRAMs, 4.67 mW in the clock
-       and 1.48 mW leakage
+     - 70.85 mW, of which 58.16 mW in the SRAMs, 4.72 mW in the clock
+       and 1.44 mW leakage
    * - Static IR drop, VDD
-     - 1.68% (11.8 mV), worst at the ingress FIFO register file
+     - 1.66% (11.7 mV), worst at the ingress FIFO register file
    * - Static IR drop, VSS
-     - 1.59% (11.1 mV), at the same place
+     - 1.58% (11.0 mV), at the same place
 
 9. Scan
 =======
@@ -318,10 +318,9 @@ their outputs are controlled only through the reset pins.
 
 The SDFH scan flops invert the scan input, so a chain inverts at every
 stage, and a chain with an odd number of flops delivers its pattern
-inverted. The chains of run r30, the same as in run r25, are listed
-below.
+inverted. The chains of run r33 are listed below.
 
-.. list-table:: Scan chains, run r30
+.. list-table:: Scan chains, run r33
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -329,13 +328,13 @@ below.
      - Clock
      - Flops
      - Pattern at scan_out
-   * - 0, 2, 4, 5, 6, 8, 11, 12, 13, 14
+   * - 3, 4, 10, 12, 13, 14
      - core_clk
-     - 1,028, 928, 1,076, 962, 1,032, 1,024, 1,012, 1,012, 1,000, 1,024
+     - 1,044, 954, 1,040, 1,022, 1,012, 1,020
      - As shifted in
-   * - 1, 3, 7, 9, 10
+   * - 0, 1, 2, 5, 6, 7, 8, 9, 11
      - core_clk
-     - 1,041, 1,037, 993, 1,013, 999
+     - 1,023, 1,049, 947, 1,077, 999, 1,033, 1,065, 943, 1,009
      - Inverted
    * - 15
      - ingress_clk
@@ -344,7 +343,7 @@ below.
 
 The chains keep the flops under one clock gate together, so their lengths
 differ. All 16 chains shift their pattern through the final netlist of run
-r30 (15,341 flops, ``make scan-shift``).
+r33 (15,397 flops, ``make scan-shift``).
 
 10. Views
 =========
@@ -388,38 +387,35 @@ stands.
      - Constraints of the tile in functional and shift mode, with the
        reference pins named (section 6) and no file sourced
 
-On the final database of run r31, the database of release 1.2 and byte for
-byte that of run r30 (release 1.1), every view passes its check (``make
-views`` inside ``make signoff``): the LEF
-has the 804 signal pins on their planned edges and layers and VDD and VSS
-on M8 and M9, the netlist has the 804 port bits of the RTL, the SDC of
-each mode has both clocks, names its 2 reference pins and sources
-nothing, and 799 ports with a budget have the arc of their budget at all
-three corners, in the late and in the early model. Against the budgets,
-with the mean arrival of section 6 added, the slow late model of run r31
-leaves at least 47.4 ps on the ring inputs (at ``ccw_in_flit[55]``; sign-off
-reads +24.0 ps there), 198.9 ps on the core clock outputs (at
-``ccw_in_credit[0]``), 1,097.1 ps on the ingress inputs and 1,107.9 ps on
+On the final database of run r33, the database of release 1.3, every view
+passes its check (``make views`` inside ``make signoff``): the LEF has the
+804 signal pins on their planned edges and layers and VDD and VSS on M8
+and M9, the netlist has the 804 port bits of the RTL, the SDC of each mode
+has both clocks, names its 2 reference pins and sources nothing, and 799
+ports with a budget have the arc of their budget at all three corners, in
+the late and in the early model. Against the budgets, with the mean
+arrival of section 6 added, the slow late model of run r33 leaves at least
+48.1 ps on the ring inputs (at ``ccw_in_flit[83]``; sign-off reads +22.6 ps
+at ``ccw_in_flit[84]``), 217.3 ps on the core clock outputs (at
+``cw_out_flit[15]``), 1,104.1 ps on the ingress inputs and 1,142.1 ps on
 ``ingress_tready``. The models of releases 1.0 and 1.1 carry no derate and
-give each output its latest arrival for hold as well (run r30's slow
-model: 76.3 ps on the ring inputs, 225.5 ps on the core clock outputs):
-timed from them, the ring link hold of two stops at FF reads +68.0 ps
-against +45.8 ps flat, and ``ingress_tready``'s earliest path at FF lies
-60 ps before its arc (bpm_tile specification, section 12.13). Use the
-models of release 1.2. Timed from them, the same two stops read every ring
-link hold within 1 ps of flat timing at SS and FF and setup at most 6.2 ps
-above it (``make model-timing``, run r31).
+give each output its latest arrival for hold as well: timed from them, the
+ring link hold of two stops at FF read +68.0 ps against +45.8 ps flat on
+run r30, and ``ingress_tready``'s earliest path at FF lay 60 ps before its
+arc (bpm_tile specification, section 12.13). Use the models of release
+1.3. Timed from them, the same two stops read every ring link hold within
+1 ps of flat timing at SS and FF and setup at most 5.9 ps above it
+(``make model-timing``, run r33).
 
-The views of run r30, the same as run r31's but for the models, were also
-timed flat, two instances closing one ring
+The views of run r33 were also timed flat, two instances closing one ring
 (``make flat-timing``, bpm_tile specification, section 12.12): hold at FF
-inside each tile read +2.5 ps against +2.4 ps alone, setup at SS +24.4 ps
-against +24.1 ps, and the ring links between the two stops +45.8 ps of
-hold at FF and at least +715.9 ps of setup at SS. The views of run r25
-(release 1.0), timed the same way after that release, read -1.9 ps of
-hold at FF inside each tile against +3.0 ps alone, because each clock
-port's net fed two tree roots up to 120 um apart; release 1.1 puts one
-root buffer beside each clock pin.
+inside each tile read +3.7 ps against +3.6 ps alone, setup at SS inside
+each tile +56.9 ps against +56.9 ps alone, and the ring links between the
+two stops +54.1 ps of hold at FF and at least +685.5 ps of setup at SS.
+The views of run r25 (release 1.0), timed the same way after that release,
+read -1.9 ps of hold at FF inside each tile against +3.0 ps alone, because
+each clock port's net fed two tree roots up to 120 um apart; release 1.1
+puts one root buffer beside each clock pin.
 
 The SRAM and register file macros have one Liberty view, a typical one,
 which every corner reads. The Liberty models at all three corners, the
@@ -431,9 +427,9 @@ for this reason.
 11. Known weaknesses
 ====================
 
-Release 1.2 comes from run r31 (``runs/r31_release.rst``), on which the
-sign-off command passed for the sign-off and for the release bars; its
-layout is that of release 1.1 (run r30, ``runs/r30_release.rst``). One of
+Release 1.3 comes from runs r32 and r33 (``runs/r32_signoff.rst``,
+``runs/r33_release.rst``); on run r33 the sign-off command passed for the
+sign-off and for the release bars. One of
 the project's own checks fails on it (the wire capacitance estimate below),
 so by the project's definition the tile is not signed off. The points
 below stand in that release.
@@ -447,20 +443,20 @@ below stand in that release.
    * - Routing rules after the ECO
      - The ECO checks its own routes with the router's rule check in
        windows 1 um round their wires, and only markers that name one of
-       its nets. Sign-off's routing check passed on run r30; the deck
-       judged 75 of 374 windows in the sign-off, and eight further draws
-       on the same layout brought that to 275 of 374, all clean.
-       Internal to the tile.
+       its nets. Two nets that it left named at the inputs of one cell
+       were swapped between those inputs and routed again (run r33).
+       Sign-off's routing check passed on run r33, and the deck judged 75
+       of 374 windows of this layout, all clean. Internal to the tile.
    * - Hold, FF
-     - Met with +2.4 ps from a pool cache entry to the write data of
-       ``u_pool_manager/u_pool_ram3`` (typical-only view). Timed flat, two
-       stops closing one ring read +2.5 ps there (section 10), with both
+     - Met with +3.8 ps from a pool cache entry to the write data of
+       ``u_pool_manager/u_pool_ram1`` (typical-only view). Timed flat, two
+       stops closing one ring read +3.7 ps there (section 10), with both
        stops' clock pins reached at the same time and the ring links as
        ideal wires carrying the port nets' capacitance. Clock skew between
        the two stops' pins, or repeaters on the links, change these paths:
        the parent should time them flat with its own tree and parasitics.
    * - Setup, SS
-     - Met with +24.0 ps at the ring input ``ccw_in_flit[55]``, whose
+     - Met with +22.6 ps at the ring input ``ccw_in_flit[84]``, whose
        register sits beside its pin behind hold delay cells. The input
        budget of section 6 holds with that slack.
    * - SRAM views
@@ -472,8 +468,8 @@ below stand in that release.
        signed off.
    * - Wire capacitance estimate
      - The flow's estimates before routing miss the project's bars against
-       extraction (10.4% at the median and 30.4% at the 90th percentile on
-       placement, run r30; bpm_tile specification, section 12.9). Every
+       extraction (10.2% at the median and 28.4% at the 90th percentile on
+       placement, run r33; bpm_tile specification, section 12.9). Every
        sign-off figure rests on the extraction of the routed layout, not
        on these estimates; a parent that times the tile before routing
        should use the Liberty models or the SPEF.
@@ -487,8 +483,8 @@ below stand in that release.
      - Their setup and hold checks are single values, timed at an ideal
        transition on the input, and their transition tables are those of
        ``write_timing_model``. Two stops timed from them read the ring
-       link hold within 1 ps of flat timing and setup up to 6.2 ps above
-       it at SS, where flat timing lumps the port nets' wire at the
+       link hold within 1 ps of flat timing and setup up to 5.9 ps above
+       it at SS (run r33), where flat timing lumps the port nets' wire at the
        driver (bpm_tile specification, section 12.13).
 
 Two mutants of the sign-off draw survive the tests. One of them, the reset

@@ -407,6 +407,26 @@ stage that measures them.
      - 0
      - 12,762
      - 0 (router), 0 (ECO); routing passed; deck clean in 75 of 374 windows; LVS passed
+   * - r32
+     - f815b38
+     - ``make signoff THREADS=10`` from a clean clone beside the checkout; the pass turn and the doubling hold in the ring arbiter, ingress_tready gated by an ingress_rst_n synchronizer
+     - SIGNOFF FAIL (27 passed; routing: 3 end-of-line markers between two nets that the ECO left named; record: two figures moved by the RTL); own checks 24 of 26 steps, net_rc and sign-off failed
+     - +22.6
+     - 0
+     - +3.8
+     - 0
+     - 12,834
+     - 0 (router), 0 (ECO route); sign-off routing 3 Lef58EolKeepOut on M2; deck clean in 75 of 374 windows; LVS passed
+   * - r33
+     - aad7460, 5de3719
+     - Run r32's clone from its ECO database: the pin swap after the ECO, ``make signoff SIGNOFF_ARGS=--record``, then ``signoff run --release``; release 1.3
+     - SIGNOFF PASS (28 passed, record written), and again under the release bars (29 passed); own checks 25 of 26 steps, net_rc failed
+     - +22.6
+     - 0
+     - +3.8
+     - 0
+     - 12,834
+     - 0 (router), 0 (ECO and swap); routing passed; deck clean in 75 of 374 windows; LVS passed
 
 2. Records
 ==========
@@ -474,3 +494,12 @@ stage that measures them.
   timing models), with the sign-off and release lines, the model writer's
   lines, the views' Liberty checks and the model timing against flat in
   r31_release/.
+* r32: r32_signoff.rst (the mended arbiter and ingress_tready laid out
+  anew; the two nets that the ECO left named and the record), with the
+  sign-off lines, the ECO's lines and the routing markers in r32_signoff/.
+* r33: r33_release.rst (release 1.3: the pin swap after the ECO, the
+  renewed record and the release bars), with the sign-off and release
+  lines, the worst path of each slack item, the ECO's and the swap's
+  lines, stage slack, the clock report, flat timing, model timing, net
+  capacitance, net-rc-bounds, the margins table and the layout picture in
+  r33_release/.

@@ -10,75 +10,77 @@ directions of the cluster ring with 144-bit flits. It is one flat block with
 nine SRAM macros, and the repository holds its RTL, testbench, protocol
 models, constraints, flow library and sign-off configuration.
 
-![Routed bpm_tile after the ECO, run r30 (the same layout as run r31, release 1.2): units in colour, macros and pin sides named](runs/r30_release/final.jpg)
+![Routed bpm_tile after the ECO and the pin swap, run r33 (release 1.3): units in colour, macros and pin sides named](runs/r33_release/final.jpg)
 
 ## Status
 
-**Release 1.2 is commit ca177b2**, made by run r31 (record:
-[runs/r31_release.rst](runs/r31_release.rst)). Run r31 is `make signoff
-THREADS=14` from a clean clone of commit ca177b2 beside the project's
-checkout, with an empty build folder, and then, in the same clone,
-`signoff run signoff/bpm_tile.toml --release --out build/release -j 14`
-on its results. Both ended `SIGNOFF PASS bpm_tile: 29 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults`. The sign-off met
-timing at every corner in both modes (setup +24.0 ps at SS, hold +2.4 ps
-at FF), slew and every electrical limit, the clocks, IR drop, routing, the
-deck in its 75 of 374 windows, LVS, the function checks, the goals and the
-comparison with the recorded figures of run r24, and `make views` built
-every hand-off view from the released database and passed its checks.
-Flat timing of two stops closing one ring passed, and so did the same
-ring timed from the Liberty models against it.
+**Release 1.3 is commit 5de3719** (tag v1.3), made by runs r32 and r33
+(records: [runs/r32_signoff.rst](runs/r32_signoff.rst) and
+[runs/r33_release.rst](runs/r33_release.rst)). Run r32 is `make signoff
+THREADS=10` from a clean clone of commit f815b38 beside the project's
+checkout, with an empty build folder, fast-forwarded before its sign-off
+steps to commit 64a986a, which changes no input of the flow. Its sign-off
+failed routing on three end-of-line markers between two nets that its ECO
+had left named at the inputs of one cell, and the comparison with the
+record of run r24 on two figures that the new RTL moved. Run r33 is `make
+signoff THREADS=14 SIGNOFF_ARGS=--record` in the same clone at commit
+aad7460, which adds a scripted pin swap after the ECO (`make eco-swap`,
+`flow/eco_swap.tcl`); it went on from run r32's ECO database and ended
+`SIGNOFF PASS bpm_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The release run, `signoff run signoff/bpm_tile.toml
+--release --out build/release -j 14` in the same clone at commit
+5de3719, which holds the renewed record, ended `SIGNOFF PASS bpm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. The
+sign-off met timing at every corner in both modes (setup +22.6 ps at
+SS, hold +3.8 ps at FF), slew and every electrical limit, the clocks,
+IR drop, routing, the deck in its 75 of 374 windows, LVS, the function
+checks and the goals, and `make views` built every hand-off view from the
+released database and passed its checks. Flat timing of two stops closing
+one ring passed, and so did the same ring timed from the Liberty models
+against it.
 
-Release 1.2 changes only the hand-off timing models: its layout is byte
-for byte that of release 1.1 (commit cf587fd, run r30,
-[runs/r30_release.rst](runs/r30_release.rst)), whose records hold the
-worst paths, the clock report and the layout picture for both. The models
-of releases 1.0 and 1.1 came from `write_timing_model` as it writes
-them, without the SDC's derates and with each output's latest arrival
-only, so that a parent timing two stops from them read the ring link hold
-at FF 22 ps above flat timing (+68.0 against +45.8 ps). Each corner now
-has a late model for setup and an early one for hold, both with the
-derates in their arcs, and two stops timed from them read the ring link
-hold within 1 ps of flat timing (`make model-timing`, specification
-12.13). On run r30's layout, eight further draws of the deck passed,
-275 of the 374 windows judged in all.
+Release 1.3 mends three faults that release 1.2 showed at its ports, and
+its layout is new:
 
-Release 1.1 (commit cf587fd, run r30) and release 1.0 (commit 9fb5ceb,
-run r25, [runs/r25_release.rst](runs/r25_release.rst)) stand as tagged.
-The views of release 1.0, timed flat in a parent after the release,
-read hold at FF of -1.9 ps inside each tile against +3.0 ps alone, since
-each clock port's net fed two tree roots up to 120 um apart. Release 1.1
-puts one root buffer beside each clock pin ahead of both trees (flat:
-+2.5 ps against +2.4 ps alone), times the pair inside `make signoff`, and
-gives register clock pins that the route leaves above 54 ps at SS a
-buffer of their own in the ECO. Runs r27 and r29 failed sign-off on five
-such pins of one leaf clock net (72.9 ps at TT against 60); in run r29 the
-ECO's split had named the pins by escaped database names and moved none
-([runs/r29_clock_split.rst](runs/r29_clock_split.rst)). Run r30 moved them,
-and its worst register clock pin reads 45.8 ps at TT.
+- An own response short of its two credits never left when the neighbour
+  returned response credits more than eight cycles apart, since a fixed
+  hold of eight cycles gave every credit to a through response. The hold
+  now starts at 8 cycles and doubles after each through response that it
+  lets pass, up to 32,768 (specification 2.5).
+- While a through request without a credit held the turn, through
+  responses arriving every cycle kept a credited own response waiting for
+  good. The sources that pass a waiting one now take turns of their own.
+- `ingress_tready` fell at once when `core_rst_n` asserted alone, between
+  `ingress_clk` edges. It now changes only at an `ingress_clk` edge while
+  `ingress_rst_n` is high (interface 6).
+
+The testbench has a test for each (each fails on release 1.2), and the
+ring link model checks the new rule, on four stops in its reduced form.
+The flow's ECO runs on each layout as a stage of `make`; no ECO script or
+patch of an earlier layout is kept outside it.
+
+Releases 1.2 (commit ca177b2, run r31), 1.1 (commit cf587fd, run r30) and
+1.0 (commit 9fb5ceb, run r25) stand, with the three port faults above.
 
 **bpm_tile is not signed off.** The project's definition of sign-off asks
 for SIGNOFF PASS and for every one of its own checks to pass, and one of
 them fails: net_rc, the first flow result, the wire-capacitance estimate
-before routing against the extraction, stays over its bars (run r30:
-placement 10.4% at the median and 30.4% at the 90th percentile, global
-route 9.6% and 31.1%, against 5% and 15%; run r31 read the same). Four
-different ways of closing it were measured on the run's own nets (`make
-net-rc-bounds`, runs r25 and r30), and none meets the bars, since the
-coupling capacitance to each net's routed neighbours (56.8% of the wire
-capacitance at the median in run r30) is not known before routing. The
-best global-route estimate, with a term for the other nets' guides beside
-each net, reads 6.7% and 20.9%, and even each net's exact routed lengths
-with that term give 5.2% and 16.9% (run r30; specification 12.9). The item stays in [signoff/pending](signoff/pending)
-with this figure and cause, and releases 1.1 and 1.2 went on from the
-routed database of runs r30 and r31 with it open. It concerns the flow's estimates only: every
-sign-off figure rests on the extraction of the routed layout. Every other
-own check of the run passed, the stage-margin check (the second flow
-result) among them.
+before routing against the extraction, stays over its bars (run r33:
+placement 10.2% at the median and 28.4% at the 90th percentile, global
+route 9.3% and 29.3%, against 5% and 15%). Four different ways of closing
+it were measured on the run's own nets (`make net-rc-bounds`, runs r25,
+r30 and r33), and none meets the bars, since the coupling capacitance to
+each net's routed neighbours (57.3% of the wire capacitance at the median
+in run r33) is not known before routing. The best global-route estimate,
+with a term for the other nets' guides beside each net, reads 6.4% and
+20.0%, and even each net's exact routed lengths with that term give 5.0%
+and 15.9% (run r33; specification 12.9). The item stays in
+[signoff/pending](signoff/pending) with this figure and cause, and
+releases 1.1 to 1.3 went on with it open. It concerns the flow's
+estimates only: every sign-off figure rests on the extraction of the
+routed layout. Every other own check of run r33 passed, the stage-margin
+check (the second flow result) among them.
 
-The figures in the table come from run r31, release 1.2, unless a row
-names another source; run r31 repeated run r30's layout exactly, so run
-r30's figures are its figures. Runs are recorded in [runs/runs.rst](runs/runs.rst).
+The figures in the table come from run r33, release 1.3, unless a row
+names another source. Runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 Run r24 was the first run to end SIGNOFF PASS (record:
 [runs/r24_signoff.rst](runs/r24_signoff.rst)). It was `make signoff
@@ -139,45 +141,44 @@ netlist byte for byte in two syntheses of commit 1ed9412.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | sign-off setup +24.0 ps (ccw_in_flit[55]); flow: placement +72.8, clock stage +38.0, global route +10.1, routed -3.8, after the ECO +24.1 ps | run r31 |
-| Hold, fast corner | met | sign-off +2.4 ps at FF (pool cache entry to the write data of u_pool_ram3), +12.8 ps at TT, +17.9 ps at SS; flow: routed -33.8, after the ECO +2.4 ps; flat in a parent of two stops +2.5 ps at FF | run r31 |
-| Burst acquires a cycle | at least 1.0 | 1.000 | run r31, sign-off bench |
-| Burst releases a cycle | at least 1.0 | 1.000 | run r31, sign-off bench |
-| Acquire latency | at most 8 cycles | 6 cycles | run r31, sign-off bench |
-| Standard cells | 72,500 planned | 76,644 after synthesis, 80,839 after the ECO; the sign-off size check passed | run r31 |
-| Die area | at most 37,171 um2 | 37,170.0 um2 (219.564 x 169.29 um) | run r31, sign-off |
-| Utilization | 54% | 53.3% of the core on the routed layout (`scripts/check_floorplan.py`) | run r31 |
-| SLVT share of instances | at most 35% | 21.4% of 80,839 cells | run r31, `make vt-share` |
-| Scan | 16 chains | all 16 shift their pattern through the final netlist (15,341 flops) | run r31, `scripts/scan_shift.py` |
-| Control outputs after reset | never unknown | known from release on, four-state Icarus | run r31, `make xcheck` |
-| Coverage | 90% of lines and branches | 592 of 592 lines, 243 of 243 branches | run r31, sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | run r31, sign-off mutants |
-| Ring port registers against the mean | within 58.1 ps | 25.8 ps at SS over all port registers (sign-off clocks); ring registers 21.3 ps at SS, 13.2 ps at FF (own clock report of the final database) | run r31 |
-| Clock slew | 60 ps | 45.8 ps at TT (sign-off clocks), 49.8 ps at SS and 45.3 ps at FF (own clock report of the final database) | run r31 |
-| Slew | 0.32 ns | met at every corner (electrical 13 of 13, worst 0.285 ns at SS); flow: 119 violations on the routed database, 0 after the ECO; slew-margin check 1.766 at p99, asking 43.4% against 46% | run r31, sign-off electrical |
-| Net capacitance, estimate against extracted | 5% at the median, 15% at the 90th percentile | placement 10.4% and 30.4%, global route 9.6% and 31.1% over 14,770 nets (open) | run r31, `make net-rc` |
-| Stage margins | sign-off no worse than each stage less its margin | held at every stage for setup and hold (setup: placement lost 48.8 ps against 70, the clock stage 14.0 against 80, global route gained 13.9 against 30 allowed) | run r31, `make check-margins` |
-| Detailed route | no violation | full route 0 (57 min 06 s on 14 threads; iteration 0 22,569, as in run r30); the ECO's routes 0, and its rule check 0 markers on its nets after two further rounds | run r31 |
-| DRC, LVS, routing | clean | routing passed, LVS passed, the deck found nothing in its 75 of 374 windows, in the sign-off and again in the release run; with eight further draws on the same layout in run r30 (seeds 1 to 8, each passing) it covered 275 of 374 windows, all clean | runs r31 and r30 |
-| Power, workload at TT | reported | 70.34 mW (estimate: typical-only SRAM views; 58.17 mW in the SRAMs) | run r31, sign-off power |
-| IR drop | at most 3% | 1.68% (11.8 mV) (estimate, from the SRAM powers) | run r31, sign-off ir |
-| Antennas | none | the kit has no antenna rules (sign-off N/A) | run r31 |
-| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built from the released database and checked: 804 LEF pins on their edges, 804 netlist port bits as in the RTL, a late and an early Liberty model at each corner with 799 ports carrying their budget's arc (slow late model: 47.4 ps left on the ring inputs), no outside path in the SDC | run r31, `make views` |
-| Flat timing in a parent | not asked; integration | two stops closing one ring, from the views: hold at FF +2.5 ps flat against +2.4 ps alone, ring links +45.8 ps of hold at FF and at least +715.9 ps of setup at SS | run r31, `make flat-timing` |
-| Timing models against flat | not asked; integration | the same two stops timed from the late and early models: ring link hold at most 0.0 ps above flat at FF and 0.3 ps below it or more at SS, setup at most 2.8 ps above at FF and 6.2 ps at SS (allowed: 1 ps for hold, 10 ps for setup); the models as `write_timing_model` writes them read hold 35.0 ps above flat and fail | run r31, `make model-timing` |
-| Release bars | `signoff run --release` passes | SIGNOFF PASS, 29 passed | run r31 |
+| Core clock, func, SS 0.63 V 100 C, 5% OCV | 1162.574 ps | sign-off setup +22.6 ps (ccw_in_flit[84]); flow: placement +73.2, clock stage +31.0, global route +23.7, routed +25.4, after the ECO +25.4 ps | run r33 (flow: run r32) |
+| Hold, fast corner | met | sign-off +3.8 ps at FF (pool cache entry to the write data of u_pool_ram1), +10.7 ps at TT, +10.1 ps at SS; flow: routed -19.0, after the ECO +3.6 ps; flat in a parent of two stops +3.7 ps at FF | run r33 |
+| Burst acquires a cycle | at least 1.0 | 1.000 | run r33, sign-off bench |
+| Burst releases a cycle | at least 1.0 | 1.000 | run r33, sign-off bench |
+| Acquire latency | at most 8 cycles | 6 cycles | run r33, sign-off bench |
+| Standard cells | 72,500 planned | 76,682 after synthesis, 81,425 in the final layout; the sign-off size check passed | run r33 |
+| Die area | at most 37,171 um2 | 37,170.0 um2 (219.564 x 169.29 um) | run r33, sign-off |
+| Utilization | 54% | 53.5% of the core on the routed layout (`scripts/check_floorplan.py`) | run r33 |
+| SLVT share of instances | at most 35% | 18.4% of 81,425 cells | run r33, `make vt-share` |
+| Scan | 16 chains | all 16 shift their pattern through the final netlist (15,397 flops) | run r33, `scripts/scan_shift.py` |
+| Control outputs after reset | never unknown | known from release on, four-state Icarus | run r33, `make xcheck` |
+| Coverage | 90% of lines and branches | 600 of 600 lines, 249 of 250 branches (not the hold limit at its top) | run r33, sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | run r33, sign-off mutants |
+| Ring port registers against the mean | within 58.1 ps | 26.5 ps at SS over all port registers (sign-off clocks); ring registers 26.3 ps at SS, 23.6 ps at FF (own clock report of the final database) | run r33 |
+| Clock slew | 60 ps | 42.7 ps at TT (sign-off clocks), 46.6 ps at SS (own clock report of the final database) | run r33 |
+| Slew | 0.32 ns | met at every corner (electrical 13 of 13, worst 0.285 ns at FF); slew-margin check asking 41.0% against 46% | run r33, sign-off electrical |
+| Net capacitance, estimate against extracted | 5% at the median, 15% at the 90th percentile | placement 10.2% and 28.4%, global route 9.3% and 29.3% over 14,855 nets (open) | run r33, `make net-rc` |
+| Stage margins | sign-off no worse than each stage less its margin | held at every stage for setup and hold | run r33, `make check-margins` |
+| Detailed route | no violation | full route 0 (1 h 28 min 50 s on 10 threads; iteration 0 22,929); the ECO's routes 0; its rule check left two nets at one cell's inputs, and the pin swap after it routed them with no marker | runs r32 and r33 |
+| DRC, LVS, routing | clean | routing passed, LVS passed, the deck found nothing in its 75 of 374 windows, in the sign-off and again in the release run | run r33 |
+| Power, workload at TT | reported | 70.85 mW (estimate: typical-only SRAM views; 58.16 mW in the SRAMs) | run r33, sign-off power |
+| IR drop | at most 3% | 1.66% (11.7 mV) (estimate, from the SRAM powers) | run r33, sign-off ir |
+| Antennas | none | the kit has no antenna rules (sign-off N/A) | run r33 |
+| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes | built from the released database and checked: a late and an early Liberty model at each corner with 799 ports carrying their budget's arc (slow late model: 48.1 ps left on the ring inputs), no outside path in the SDC | run r33, `make views` |
+| Flat timing in a parent | not asked; integration | two stops closing one ring, from the views: hold at FF +3.7 ps flat against +3.6 ps alone, ring links +54.1 ps of hold at FF and at least +685.5 ps of setup at SS | run r33, `make flat-timing` |
+| Timing models against flat | not asked; integration | the same two stops timed from the late and early models: ring link hold at most 0.0 ps above flat at FF and 0.4 ps below it or more at SS, setup at most 2.6 ps above at FF and 5.9 ps at SS (allowed: 1 ps for hold, 10 ps for setup) | run r33, `make model-timing` |
+| Release bars | `signoff run --release` passes | SIGNOFF PASS bpm_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults | run r33 |
 
-Closed in run r31, as in run r30: setup and hold at every corner in both modes, slew
-and the other electrical limits, the clocks (slew and port register
-spread), IR drop, routing, the deck's windows, LVS, gate-level simulation,
-the function checks, equivalence, the throughput and latency goals, scan,
-the SLVT share, the size, the stage margins, the slew-margin check, flat
+Closed in run r33: setup and hold at every corner in both modes, slew and
+the other electrical limits, the clocks (slew and port register spread),
+IR drop, routing, the deck's windows, LVS, gate-level simulation, the
+function checks, equivalence, the throughput and latency goals, scan, the
+SLVT share, the size, the stage margins, the slew-margin check, flat
 timing in a parent, the timing models against flat timing, the lock
-comparison, the record comparison, the hand-off views, the sign-off and
-the release bars, from one `make signoff` of a clean clone through the
-ECO without a rerun. Open: the net capacitance bars (net_rc), a measure of
-the flow's estimates before routing, with which releases 1.1 and 1.2 were
-made, so the tile is not signed off by the project's definition.
+comparison, the hand-off views, the sign-off and the release bars. The
+record was written again by run r33 and compared in the release run.
+Open: the net capacitance bars (net_rc), a measure of the flow's estimates
+before routing, so the tile is not signed off by the project's definition.
 
 ## Known weaknesses
 
@@ -204,12 +205,26 @@ made, so the tile is not signed off by the project's definition.
 - The response queue takes at most one dequeue or configuration response a
   cycle, which holds because dispatch issues no dequeue while the
   configuration registers are busy. The config run covers it.
-- The ring link model shows progress on four stops only in a reduced model
-  (one tag, no reset skew; `make model-ring4`, 3,378,459 states, no
-  error). The full four-stop model explored about 36.1 million states
-  without an invariant violation or a stuck state in 28 minutes, but its
-  liveness pass proved about one state every 5 seconds and was stopped
-  after 23 minutes, so it has no progress result.
+- The ring link model checks progress as reachability (from every state a
+  state where the property holds can be reached), which rules out
+  deadlocks and livelocks but not an order of steps that postpones a
+  credit for good. The own response's bounded wait under slowly returned
+  credits rests on the doubling hold and is checked by the testbench at
+  one spacing (nine cycles) only.
+  On four stops progress is shown in a reduced model (one tag, no reset
+  skew; `make model-ring4`, 11,311,986 states, no error), and the full
+  four-stop model was not run with the rule as built.
+- The doubling hold bounds an own response's wait only for credits
+  returned up to 32,768 cycles apart. A neighbour that never lets the
+  tile hold two response credits lets the through responses behind a
+  waiting own response pass one a hold, 11, 19, 35 and so on up to
+  32,771 cycles apart, and in the state of design review finding R11 the
+  ring moves one hop a hold. How long such a ring takes to drain was not
+  measured.
+- `ingress_tready` falls at once when `ingress_rst_n` asserts, through
+  its synchronizer's clear and one AND gate. The timer has no arc through
+  a clear pin, so that fall is not timed, and the testbench checks the
+  port low in reset only from the second ingress_clk edge.
 - The Liberty models' setup and hold checks are single values timed at an
   ideal transition on the input, and their transition tables are those of
   `write_timing_model`. Against flat timing of two stops they read the
@@ -258,7 +273,7 @@ made, so the tile is not signed off by the project's definition.
   access points of placed twins, since the router's own pin access crashed
   as it wrote them back (run r22c).
 - The router's first iteration leaves 23,014 markers in runs r23 to r25
-  and 22,569 in runs r27 to r30, with AO32x1 and AO32x2 barred (24,007 in run r22, 31,981 in run r18). The
+  22,569 in runs r27 to r30 and 22,929 in run r32 (10 threads), with AO32x1 and AO32x2 barred (24,007 in run r22, 31,981 in run r18). The
   scan flops carry the most (6,447, 42.0 a hundred cells); per cell the
   most sit on OA33x2 (167.3 a hundred cells, 49 cells), ICGx1 (56.2) and
   OA211x2 (53.1).
@@ -277,24 +292,29 @@ made, so the tile is not signed off by the project's definition.
   select and enable gates and eight buffers. The RTL no longer stores
   these bits.
 
-- Hold at FF inside the tile is met by +2.4 ps (run r30), on the write
+- Hold at FF inside the tile is met by +3.8 ps (run r33), on the write
   data of a pool SRAM, whose view is typical only. Flat timing of two
-  stops (`make flat-timing`) read +2.5 ps there; it models the ring links
+  stops (`make flat-timing`) read +3.7 ps there; it models the ring links
   as ideal wires with the port nets' extracted capacitance lumped on them
   (OpenSTA puts no SPEF on a net that crosses the tile edge), and its
   clocks reach both tiles at the same time, each pin through a BUFx2. A
   chip whose clock tree feeds the two stops with skew between them, or whose ring wires carry
   repeaters, must time these paths flat with its own parasitics.
 - The ECO splits register clock pins above 54 ps at SS onto a buffer of
-  their own (run r30: one leaf net, 5 pins). The bound rests on the SS
+  their own (run r30: one leaf net, 5 pins; run r32: none). The bound rests on the SS
   figure reading 7 to 12% above sign-off's TT figure in runs r25 and r27;
   a pin between 54 and 60 ps at TT whose SS figure reads less would pass
   the ECO and fail sign-off. The split does not cover macro clock pins.
 - Sign-off's deck judges 75 of the 374 windows of the die in each run.
   On run r30's layout, eight further draws with other seeds passed, and
   with the sign-off's draw they covered 275 of the 374 windows
-  (runs/r30_release/drc_windows.txt). The draw favours windows with more
-  wires, so the 99 left unjudged are the emptier ones.
+  (runs/r30_release/drc_windows.txt). The layout of release 1.3 is new,
+  and only the draw of its sign-off and release runs judged it, 75 of the
+  374 windows.
+- The pin swap after the ECO handles only nets that the ECO leaves named
+  at two inputs of one cell that its function treats alike (the AO22,
+  AOI22, OA22 and OAI22 pairs and two-input gates). A net left elsewhere
+  goes to sign-off's routing check as before.
 
 ## Tools
 
@@ -336,12 +356,13 @@ Other targets:
 | `make place` | synthesis, floorplan and placement under `build/flow/` |
 | `make place-reports` | worst paths, densities and the layout picture at placement |
 | `make model` | both Murphi models, outside CI |
-| `make model-ring4` | the ring link model on four stops, reduced, with its progress property (21 minutes on four threads), outside CI |
+| `make model-ring4` | the ring link model on four stops, reduced, with its progress property (48 minutes on four threads, up to two hours allowed), outside CI |
 | `make bench`, `make mutants`, `make coverage` | single sign-off checks |
 | `make early` | early sign-off on the placed database |
 | `make clock`, `make grt`, `make route`, `make final`, `make gds` | the later stages, each from the database of the one before |
 | `make views` | hand-off views in `build/views/`: GDS, abstract LEF, a late and an early Liberty model at SS, TT and FF with the SDC's derates, netlist, SPEF, SDC of both modes with fixed reference pins |
 | `make signoff` | the layout to GDS, then side by side: the views, the project's own checks on the final layout with the stage reports and the routed picture, and every group of `signoff run signoff/bpm_tile.toml` |
+| `make eco-swap` | after the ECO, swaps two nets that its last rule check still names between two inputs of one cell that its function treats alike, routes them again and runs the rule check round their wires (`flow/eco_swap.tcl`); `make signoff` runs it before the final stage |
 | `make eco` | timing ECO on the routed database (`flow/eco.tcl`): hold-cell trim, design, setup and hold repair on extracted wires, a route of the changed nets alone, and the router's rule check in windows round each route with up to three further rounds; `make signoff` runs it between the route and the final stage |
 | `make final-reports`, `make final-picture` | slack of each stage at both corners and the final layout's picture |
 | `make net-rc`, `make net-rc-test` | placement and global-route estimates of net capacitance against the extraction, judged against their bars, and the bad case; `make layer-rc-table LAYER_RC_RUN=NAME` fits `flow/layer_rc_table.tcl` from the same tables; `make net-rc-bounds` fits tables by direction and by layer on the run's own nets, with and without a term for the other nets' global-route guides beside each net, and gives the bound that the routed lengths set (specification 12.9), and judges nothing |
