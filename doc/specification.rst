@@ -2219,6 +2219,20 @@ new net and stops if one is not. In run r30 the same five pins moved to
 ``eco_clock_buffer_0``, and sign-off's worst register clock pin read
 45.8 ps at TT (49.8 ps at SS in the project's clock report).
 
+The rounds of the rule check can end with nets still named when two of
+them meet at the inputs of one cell: the router reaches both pins from
+their stored access points and puts the same conflict between them in
+every round. In run r32 two nets on the B1 and B2 inputs of one AO22x1
+kept three end-of-line markers on M2 through all three rounds, and
+sign-off's routing check failed on them. A stage after the ECO
+(``flow/eco_swap.tcl``) therefore swaps two such nets between inputs that
+the cell's function treats alike (the A and B pairs of AO22, AOI22, OA22
+and OAI22, and the inputs of two-input gates), routes them again with the
+ECO's route and checks the windows round their wires. In run r33 it
+routed the two nets with no violation, the rule check named neither, and
+sign-off's routing check passed. A named net that meets no such pair is
+left to sign-off.
+
 12.12 Flat timing in a parent
 -----------------------------
 
