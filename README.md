@@ -343,8 +343,9 @@ targets), the floorplan check against a bad floorplan, and early sign-off on
 the placed database, the platform check, and the four-state reset and SLVT
 share checks, each own check with its bad case, and the ECO's reading of
 the router's rule check on known and broken reports (`make eco-check-test`).
-A clean clone of commit 3e1c704 passed `.ci/run` (11 passed, 0 failed) in
-13 minutes on 15 cores, with a fresh HOME and an empty build folder.
+A clean clone of commit 5de3719 passed `.ci/run` (11 passed, 0 failed) in
+18 minutes on 15 cores, beside the release run, with a fresh HOME and an
+empty build folder.
 The four-state check rewrites two RTL
 constructs that Icarus 13 cannot read (a named assignment pattern and one
 indexed loop) in run-time copies, without changing what they do.
