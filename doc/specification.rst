@@ -656,9 +656,10 @@ cycle, together with the ``ingress_tready`` value shown in that cycle, and
 the registered valid and ready decide the write one cycle later. The 128-bit
 data register is behind a clock gate that ``ingress_tready`` enables.
 
-``ingress_tready`` is driven from a register. It is set only while both sides
-of the FIFO are out of reset and the FIFO can take one more word after those
-already counted. The count is the write pointer less the synchronized read
+``ingress_tready`` is the AND of a ready register and the ``ingress_rst_n``
+synchronizer (section 7). The register is set only while both sides of the
+FIFO are out of reset and the FIFO can take one more word after those already
+counted. The count is the write pointer less the synchronized read
 pointer, plus the word in the input register, plus one for a beat that may be
 accepted at the next edge. ``ingress_tready`` is set while this sum is 63 or
 less, which admits exactly 64 words while the read side is stalled.
